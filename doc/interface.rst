@@ -533,9 +533,14 @@ row can hold any key.
   free row. With no free row it is released as ``CTX_FULL``.
 * A fragment whose tag matches a live context with another key (a tag clash) is
   released as ``CTX_FULL`` and the context is left as it is.
-* A fragment that finds no free fragment entry is released at once as
-  ``FRAG_FULL`` with its own buffer handle, and never waits. Its context is
-  left to age out.
+* Every buffer, fragment or unfragmented packet, holds one of the slice's 256
+  fragment entries from its admission until its release. A fragment is
+  admitted only while more than 32 entries are free. Otherwise it is released
+  at once as ``FRAG_FULL`` with its own buffer handle, and never waits. Its
+  context is left to age out. An unfragmented packet needs one free entry.
+  The 32 entries kept back mean that open fragments never hold a packet back,
+  so a packet waits only while buffers already dispatched wait for their
+  completions or releases.
 * A first fragment whose SA home slice is not this slice is released as
   ``HOME``. The rest of its datagram ages out.
 * The datagram is complete when its last fragment (``more`` clear) has been
@@ -582,6 +587,8 @@ Order where requests meet
      - Order is free
    * - Beats of two packets on one dispatch port
      - Never interleaved
+   * - Packets of one slice on the two dispatch ports
+     - Dispatched in the slice's order: a packet starts on a port only after the slice's previous packet has started
    * - Each reset alone
      - As in Clocks and resets
 
@@ -610,7 +617,7 @@ and completion queues after the sweep).
      - Descriptor lanes, bits 143:0 of the ingress descriptor
    * - ``ing_credit``
      - out
-     - One pulse per input queue entry freed (queue depth 16, shared by both lanes)
+     - One pulse per input queue entry freed (queue depth 24, shared by both lanes)
    * - ``dsp_valid``, ``dsp_data[191:0]``
      - out
      - Dispatch beats, bits 191:0 of the dispatch descriptor
