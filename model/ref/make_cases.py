@@ -4,6 +4,7 @@ import argparse
 import os
 
 from .hashes import context_tag
+from .params import CONTEXTS, FRAGMENT_ENTRIES, FRAGMENT_RESERVE
 
 
 def distinct_keys(tunnel, first_id, count, taken=()):
@@ -33,19 +34,23 @@ def fragment(sa, seq, tunnel, frag_id, offset, length, more, passed, status):
 
 
 def context_full():
-    lines = ["# Review 2 and 3: 256 open first fragments fill both tables; a further fragment of an open "
-             "datagram is FRAG_FULL and a new datagram is CTX_FULL, without waiting",
+    admitted = FRAGMENT_ENTRIES - FRAGMENT_RESERVE
+    lines = [f"# Review 2 and 3: of {FRAGMENT_ENTRIES} open first fragments, {admitted} are admitted in their own "
+             f"contexts and {FRAGMENT_RESERVE} are FRAG_FULL at once; a packet after them is tested at once",
              "G 2000", "I 0f0 1000000000000100"]
-    keys, tags = distinct_keys(0x020, 0x1000, 256)
+    keys, tags = distinct_keys(0x020, 0x1000, FRAGMENT_ENTRIES)
     for n, frag_id in enumerate(keys):
-        lines.append(fragment(0x0f0, 0x101 + n, 0x020, frag_id, 0, 0x5b8, 1, 1, 7))
-    lines.append("# Both tables are full")
+        lines.append(fragment(0x0f0, 0x101 + n, 0x020, frag_id, 0, 0x5b8, 1, 1, 7 if n < admitted else 9))
+    lines.append(f"# {admitted} entries are held and {FRAGMENT_RESERVE} kept back, with "
+                 f"{CONTEXTS - admitted} context rows free: a fragment of an open datagram and a new datagram "
+                 "are FRAG_FULL")
     lines.append(fragment(0, 0, 0x020, keys[5], 0xb7, 0x40, 0, 1, 9))
     new, _ = distinct_keys(0x021, 0x1000, 1, tags)
-    lines.append(fragment(0x0f0, 0x400, 0x021, new[0], 0, 0x5b8, 1, 1, 10))
+    lines.append(fragment(0x0f0, 0x400, 0x021, new[0], 0, 0x5b8, 1, 1, 9))
     lines.append("D 30")
-    lines.append(fragment(0x0f0, 0x401, 0x021, new[0], 0, 0x5b8, 1, 1, 10))
-    lines.append("# A packet does not wait for a fragment entry: its replay 60 cycles later is dropped at the test")
+    lines.append(fragment(0x0f0, 0x401, 0x021, new[0], 0, 0x5b8, 1, 1, 9))
+    lines.append("# A packet takes a kept-back entry and does not wait: its replay 60 cycles later is dropped at "
+                 "the test")
     lines.append("P 0f0 00000500 1 0")
     lines.append("D 60")
     lines.append("P 0f0 00000500 1 2")
@@ -56,14 +61,36 @@ def context_full():
     return lines
 
 
-def fragment_full():
-    lines = ["# FRAG_FULL with free context rows: 128 datagrams of two open fragments use every entry",
+def fragment_full(packets=8):
+    lines = [f"# FRAG_FULL with free context rows: fragments are admitted only while more than "
+             f"{FRAGMENT_RESERVE} entries are free, counting those held by {packets} packets in flight",
              "G 2000", "I 0f1 1000000000000100"]
-    keys, tags = distinct_keys(0x030, 0x2000, 128)
-    for n, frag_id in enumerate(keys):
-        lines.append(fragment(0x0f1, 0x101 + n, 0x030, frag_id, 0, 0x5b8, 1, 1, 7))
+    admitted = FRAGMENT_ENTRIES - FRAGMENT_RESERVE
+    pairs = (admitted - packets) // 2
+    refused = FRAGMENT_RESERVE // 2
+    later = packets // 2
+    keys, tags = distinct_keys(0x030, 0x2000, pairs + refused + later)
+    lines.append(f"# The completions of {packets} packets are held until a packet after the fragments is "
+                 "dispatched, so each holds its entry meanwhile")
+    lines.append(f"H {packets + 1:x}")
+    for n in range(packets):
+        lines.append(f"P 0f1 {0x201 + n:08x} 1 0")
+    lines.append(f"# {pairs} datagrams of two open fragments take {2 * pairs} entries, and the "
+                 f"{2 * refused} fragments after them are FRAG_FULL at once")
+    for n, frag_id in enumerate(keys[:pairs + refused]):
+        status = 7 if n < pairs else 9
+        lines.append(fragment(0x0f1, 0x101 + n, 0x030, frag_id, 0, 0x5b8, 1, 1, status))
+        lines.append(fragment(0, 0, 0x030, frag_id, 0xb7, 0x5b8, 1, 1, status))
+    lines.append("# A packet needs one entry, and its dispatch returns the held completions")
+    lines.append(f"P 0f1 {0x201 + packets:08x} 1 0")
+    lines.append("D 500")
+    lines.append(f"# The packets have left: their {packets} entries go to {later} more datagrams, and then "
+                 "the reserve holds again")
+    for n, frag_id in enumerate(keys[pairs + refused:]):
+        lines.append(fragment(0x0f1, 0x181 + n, 0x030, frag_id, 0, 0x5b8, 1, 1, 7))
         lines.append(fragment(0, 0, 0x030, frag_id, 0xb7, 0x5b8, 1, 1, 7))
-    lines.append("# A new datagram and a fragment of an open one both find no entry")
+    lines.append(f"# A new datagram and a fragment of an open one both find no entry, with "
+                 f"{CONTEXTS - pairs - later} context rows free")
     new, _ = distinct_keys(0x031, 0x2000, 1, tags)
     lines.append(fragment(0x0f1, 0x300, 0x031, new[0], 0, 0x5b8, 1, 1, 9))
     lines.append(fragment(0, 0, 0x030, keys[100], 0x16e, 0x40, 0, 1, 9))

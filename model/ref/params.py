@@ -14,6 +14,8 @@ TOP_BITS = 60
 # Reassembly
 CONTEXTS = 256
 FRAGMENT_ENTRIES = 256
+# Entries kept back from fragments for unfragmented packets
+FRAGMENT_RESERVE = 32
 TAG_BITS = 12
 REMAINING_BITS = 17
 SIG_BITS = 16

@@ -215,7 +215,7 @@ class Slice:
             self.do_reassembled(now)
         elif forced:
             self.do_age(now)
-        elif self.input_queue and self.input_queue[0][0] <= now:
+        elif self.input_queue and self.input_queue[0][0] <= now and self.can_take(self.input_queue[0][1]):
             _, descriptor = self.input_queue.popleft()
             if descriptor.frag:
                 self.do_fragment(descriptor, now)
@@ -230,6 +230,13 @@ class Slice:
 
     # Front operations
 
+    def free_entries(self):
+        return [e for e in range(P.FRAGMENT_ENTRIES) if self.fragments[e] is None]
+
+    def can_take(self, descriptor):
+        # A packet waits at the head of the queue only while no fragment entry is free
+        return descriptor.frag or self.fragments.count(None) > 0
+
     def home(self, sa):
         return (sa >> 8) == self.slice_id
 
@@ -237,22 +244,26 @@ class Slice:
         job.ready = now + ROUND
         self.jobs.append(job)
 
-    def single(self, descriptor, status, now, number=0, gen=0):
+    def single(self, descriptor, status, now, number=0, gen=0, entries=()):
         beat = Beat(descriptor.handle, descriptor.length, descriptor.offset, 1, 1)
         sa = descriptor.sa if descriptor.offset == 0 else 0
         job = Job("single", [beat], status=status, sa=sa, sa_row=sa & 0xFF, gen=gen, number=number,
-                  ipv6=descriptor.ipv6, udp=descriptor.udp)
+                  ipv6=descriptor.ipv6, udp=descriptor.udp, entries=list(entries))
         self.push_job(job, now)
         name = "dispatch" if status is None else P.STATUS_NAMES[status]
         self.log(now, f"handle {descriptor.handle} single {name}")
 
     def do_packet(self, descriptor, now):
         self.after_front()
+
+        # Hold one fragment entry from admission to release, whatever the outcome
+        entry = self.free_entries()[0]
+        self.fragments[entry] = FragmentEntry(descriptor.handle, descriptor.length, descriptor.offset, None)
         if not self.home(descriptor.sa):
-            self.single(descriptor, P.HOME, now)
+            self.single(descriptor, P.HOME, now, entries=[entry])
             return
         status, number, gen = self.sa.test(descriptor.sa & 0xFF, descriptor.seq)
-        self.single(descriptor, status, now, number or 0, gen)
+        self.single(descriptor, status, now, number or 0, gen, entries=[entry])
 
     def do_fragment(self, descriptor, now):
         self.after_front()
@@ -264,11 +275,11 @@ class Slice:
         tag = context_tag(*key)
         row = self.tags.get(tag)
         free_rows = [r for r in range(P.CONTEXTS) if self.contexts[r] is None]
-        free_entries = [e for e in range(P.FRAGMENT_ENTRIES) if self.fragments[e] is None]
+        free_entries = self.free_entries()
         if (row is None and not free_rows) or (row is not None and self.contexts[row].key != key):
             self.single(descriptor, P.CTX_FULL, now)
             return
-        if not free_entries:
+        if len(free_entries) <= P.FRAGMENT_RESERVE:
             self.single(descriptor, P.FRAG_FULL, now)
             return
 
@@ -416,7 +427,7 @@ class Slice:
         if job.done is None or job.done + ROUND > now:
             return
         beat = job.beats[self.release_beat]
-        if job.kind == "list":
+        if job.entries:
             entry = job.entries[self.release_beat]
             fragment = self.fragments[entry]
             if fragment is None or fragment.handle != beat.handle:
