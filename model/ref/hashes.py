@@ -5,9 +5,11 @@ MASK16 = 0xFFFF
 
 def mix16(x):
     x &= MASK16
-    step = (x * 0x9E37) & MASK16
-    step ^= x >> 7
-    return (step * 0x2A6B) & MASK16
+    x ^= x >> 8
+    x = (x * 0x9E37) & MASK16
+    x ^= x >> 7
+    x = (x * 0x2A6B) & MASK16
+    return x ^ (x >> 8)
 
 
 def context_tag(tunnel, frag_id):

@@ -148,15 +148,17 @@ module slice_reassembler #(
 
   // Mix a byte position into 16 bits
   function automatic logic [15:0] mix_first(input logic [15:0] position);
+    logic [15:0] folded;
     logic [15:0] product;
-    product = position * 16'h9E37;
-    return product ^ (position >> 7);
+    folded  = position ^ (position >> 8);
+    product = folded * 16'h9E37;
+    return product ^ (product >> 7);
   endfunction
 
   function automatic logic [15:0] mix_second(input logic [15:0] mixed);
     logic [15:0] product;
     product = mixed * 16'h2A6B;
-    return product;
+    return product ^ (product >> 8);
   endfunction
 
   // Compare the head's tag with every live context

@@ -48,32 +48,6 @@ module rfe_top_tb;
   localparam int HELD_MARGIN = 4;
   localparam int FRAG_FULL_LEVEL = FRAGMENT_ENTRIES - FRAGMENT_RESERVE - 1 - HELD_MARGIN;
 
-  // Directed case files run by +test=cases
-  localparam int CASE_FILES = 21;
-  string case_files [CASE_FILES] = '{
-    "tests/cases/age_timeout.case",
-    "tests/cases/esn_wrap.case",
-    "tests/cases/frag_full_free_rows.case",
-    "tests/cases/integrity_failure.case",
-    "tests/cases/no_sa.case",
-    "tests/cases/non_esn.case",
-    "tests/cases/overlap_last.case",
-    "tests/cases/r10_age_race.case",
-    "tests/cases/r3_home.case",
-    "tests/cases/r4_ipv4_in_order.case",
-    "tests/cases/r4_ipv4_out_of_order.case",
-    "tests/cases/r4_ipv6_fragments.case",
-    "tests/cases/r5_install_burst.case",
-    "tests/cases/r8_esn_carried.case",
-    "tests/cases/r9_reinstall_in_flight.case",
-    "tests/cases/replay_plain.case",
-    "tests/cases/review1_datagram_beats.case",
-    "tests/cases/review2_context_full.case",
-    "tests/cases/review3_tag_clash.case",
-    "tests/cases/review4_duplicate_fragment.case",
-    "tests/cases/window_edges.case"
-  };
-
   // Traffic kinds
   localparam int MODE_OFF = 0;
   localparam int MODE_MIX = 1;
@@ -2416,19 +2390,33 @@ module rfe_top_tb;
   // Directed cases, all in slice 0 with hash key zero
   task automatic run_cases();
     int files_run;
+    int fd;
+    string line;
+    string name;
+    string names[$];
     watchdog_cycles = 400000;
     case_mode = 1'b1;
     power_up();
+    fd = $fopen("tests/cases/cases.list", "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd) > 0) begin
+        name = "";
+        if ($sscanf(line, "%s", name) == 1 && name.len() > 0 && name[0] != "#") names.push_back({"tests/cases/", name});
+      end
+      $fclose(fd);
+    end else begin
+      error("cannot open tests/cases/cases.list");
+    end
     files_run = 0;
-    for (int i = 0; i < CASE_FILES; i++) begin
-      if (only_case.len() > 0 && case_files[i] != only_case) continue;
+    foreach (names[i]) begin
+      if (only_case.len() > 0 && names[i] != only_case) continue;
       if (files_run > 0) begin
         core_reset_begin(1'b0);
         wait_cycles(4);
         core_reset_end();
         wait_sweep();
       end
-      run_case_file(case_files[i]);
+      run_case_file(names[i]);
       files_run++;
     end
     if (files_run == 0) error("no directed case file to run");
