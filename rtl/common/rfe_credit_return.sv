@@ -13,8 +13,10 @@ module rfe_credit_return #(
   logic [3:0] owed;
   logic       send;
 
-  // Return the full depth first, then one pulse per freed entry
-  assign send = enable && (owed != 4'd0);
+  // Return the full depth first, then one pulse per freed entry. A freed
+  // entry's pulse leaves in the next cycle: the slice buffers hold two beats,
+  // and a pulse one cycle late can cost the slice a whole round.
+  assign send = enable && (free || owed != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

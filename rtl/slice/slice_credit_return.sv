@@ -14,8 +14,9 @@ module slice_credit_return #(
   logic [COUNT_BITS-1:0] owed;
   logic                  send;
 
-  // Owe the full depth from reset, and pay it back once the sweep has ended
-  assign send = running && owed != '0;
+  // Owe the full depth from reset, and pay it back once the sweep has ended;
+  // an entry freed now is paid in the next cycle to keep the credit loop short
+  assign send = running && (freed || owed != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

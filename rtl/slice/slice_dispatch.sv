@@ -1,7 +1,8 @@
 // Job queue and dispatch build
 
 module slice_dispatch #(
-  parameter int JOB_DEPTH = 4
+  parameter int JOB_DEPTH = 6,
+  parameter int JOB_INDEX = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -84,7 +85,7 @@ module slice_dispatch #(
   // Job taken
   logic [JOB_BITS-1:0] queue_head;
   logic                queue_valid;
-  logic [2:0]          queue_count;
+  logic [JOB_INDEX:0]  queue_count;
   logic [JOB_BITS-1:0] job;
   logic                job_valid;
   logic                job_list;
@@ -158,11 +159,12 @@ module slice_dispatch #(
   assign in_job = {in_list, in_dispatch, in_single, in_status, in_head, in_sa, in_sequence, in_high,
                    in_generation, in_handle, in_length, in_offset, in_ipv6, in_udp};
 
-  // Queue jobs that cannot go at once, in order
+  // Queue jobs that cannot go at once, in order. Six entries keep the test
+  // going at one job per round while a datagram of four fragments is walked.
   slice_input_queue #(
     .WIDTH      (JOB_BITS),
     .DEPTH      (JOB_DEPTH),
-    .INDEX_BITS (2)
+    .INDEX_BITS (JOB_INDEX)
   ) u_job_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -177,16 +179,19 @@ module slice_dispatch #(
   );
 
   // Leave room for the job in flight and the next one
-  assign job_room = queue_count <= 3'(JOB_DEPTH - 2);
+  assign job_room = queue_count <= (JOB_INDEX + 1)'(JOB_DEPTH - 2);
 
   assign job       = queue_valid ? queue_head : in_job;
   assign job_valid = queue_valid || in_valid;
   assign {job_list, job_dispatch, job_single, job_status, job_head, job_sa, job_sequence, job_high,
           job_generation, job_handle, job_length, job_offset, job_ipv6, job_udp} = job;
 
+  // Count a captured credit pulse at once. The top buffers two beats, so the
+  // credit loop must close within two rounds, with cycles to spare for the merge.
+  assign credit_ready = credit_count != 7'd0 || credit_in;
+
   // Take a job when no list is being sent; a job that arrives now needs a
   // credit in hand whether or not it passed, to keep the test off this path
-  assign credit_ready = credit_count != 7'd0;
   assign take = cycle0 && !walking && job_valid && reorder_room &&
                 (queue_valid ? (!(job_dispatch && job_single) || credit_ready) : credit_ready);
   assign push = in_valid && !(take && !queue_valid);

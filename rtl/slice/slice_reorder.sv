@@ -325,8 +325,9 @@ module slice_reorder (
     end
   end
 
-  // Send one beat per round while a release credit is in hand
-  assign emit      = cycle1 && walk_valid && credit_count != 7'd0;
+  // Send one beat per round while a release credit is in hand, counting a
+  // captured pulse at once
+  assign emit      = cycle1 && walk_valid && (credit_count != 7'd0 || credit_in);
   assign emit_last = emit && (walk_data[59] || !current_list);
 
   assign entry_free       = emit && current_list;
