@@ -608,7 +608,7 @@ and completion queues after the sweep).
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - Core clock; reset already synchronized in ``rfe_top``, active low, synchronous
+     - Core clock; reset already synchronized in ``rfe_top``, active low, synchronous. The slice registers ``rst_n`` like every other port, so its outputs are low after the clock edge that follows the edge at which ``rst_n`` is first sampled low, and the sweep starts one cycle after ``rst_n`` is sampled high
    * - ``slice_id[2:0]``
      - in
      - Strap: this slice's number

@@ -93,6 +93,7 @@ module rfe_slice #(
   logic                   sweeping;
   logic [7:0]             sweep_row;
   logic                   running;
+  logic                   reset_n;
   logic                   cycle0;
   logic                   cycle1;
   logic                   cycle2;
@@ -216,9 +217,16 @@ module rfe_slice #(
   logic [63:0]            reorder_wdata;
   logic [63:0]            reorder_rdata;
 
+  // Capture the reset
+  // The reset port is registered like every other slice port, so its tree to
+  // the control registers has a whole cycle.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Capture the ports
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ing0_valid_q <= 1'b0;
       ing1_valid_q <= 1'b0;
       cpl0_valid_q <= 1'b0;
@@ -264,7 +272,7 @@ module rfe_slice #(
     .INDEX_BITS (INQ_INDEX)
   ) u_input_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .write0     (ing0_valid_q && running),
     .data0      ({ing0_tag, ing0_data_q}),
     .write1     (ing1_valid_q && running),
@@ -281,7 +289,7 @@ module rfe_slice #(
     .INDEX_BITS (CPLQ_INDEX)
   ) u_completion_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .write0     (cpl0_valid_q && running),
     .data0      (cpl0_data_q),
     .write1     (cpl1_valid_q && running),
@@ -300,7 +308,7 @@ module rfe_slice #(
     .COUNT_BITS (INQ_INDEX + 1)
   ) u_ing_credit (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .running (running),
     .freed   (input_pop),
     .credit  (ing_credit)
@@ -311,7 +319,7 @@ module rfe_slice #(
     .COUNT_BITS (CPLQ_INDEX + 1)
   ) u_cpl_credit (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .running (running),
     .freed   (completion_pop),
     .credit  (cpl_credit)
@@ -320,7 +328,7 @@ module rfe_slice #(
   // Schedule the rounds
   slice_slots u_slots (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .sweeping           (sweeping),
     .sweep_row          (sweep_row),
     .running            (running),
@@ -357,7 +365,7 @@ module rfe_slice #(
 
   // Load the operation of the round
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       op_packet      <= 1'b0;
       op_fragment    <= 1'b0;
       op_reassembled <= 1'b0;
@@ -402,7 +410,7 @@ module rfe_slice #(
     .TAG_BITS (TAG_BITS)
   ) u_reassembler (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .cycle0           (cycle0),
     .cycle1           (cycle1),
     .cycle2           (cycle2),
@@ -462,7 +470,7 @@ module rfe_slice #(
     .WINDOW_BITS (WINDOW_BITS)
   ) u_replay_check (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cycle0            (cycle0),
     .cycle1            (cycle1),
     .cycle2            (cycle2),
@@ -507,7 +515,7 @@ module rfe_slice #(
   // Build and send the dispatch beats
   slice_dispatch u_dispatch (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cycle0          (cycle0),
     .cycle1          (cycle1),
     .cycle2          (cycle2),
@@ -551,7 +559,7 @@ module rfe_slice #(
   // Release in dispatch order
   slice_reorder u_reorder_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cycle0            (cycle0),
     .cycle1            (cycle1),
     .cycle2            (cycle2),
@@ -685,7 +693,7 @@ module rfe_slice #(
 
   // Check the credit contracts and the test of every tested operation
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (input_count <= (INQ_INDEX + 1)'(INQ_DEPTH));
       assert (completion_count <= (CPLQ_INDEX + 1)'(CPLQ_DEPTH));
       assert (test_valid == (cycle0 && test_request));

@@ -44,6 +44,7 @@ module rfe_top (
 
   logic                   core_rst_n;
   logic                   apb_rst_n;
+  logic [7:0]             slice_rst_n;
   logic                   core_ready;
   logic [97:0]            hash_key;
   logic [15:0]            age_interval;
@@ -223,10 +224,16 @@ module rfe_top (
     .slice_sa_rdata  (slice_sa_rdata)
   );
 
+  // Repeat the core reset beside each slice
+  // One register per slice keeps the reset wire across the die off the slices' reset trees.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= {8{core_rst_n}};
+  end
+
   // Slice 0, south row, column 0
   rfe_slice u_slice_0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[0]),
     .slice_id         (3'd0),
     .ing0_valid       (ing_row_valid[0][0][0]),
     .ing0_data        (ing_row_data[0][0]),
@@ -261,7 +268,7 @@ module rfe_top (
   // Slice 1, south row, column 1
   rfe_slice u_slice_1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[1]),
     .slice_id         (3'd1),
     .ing0_valid       (ing_row_valid[0][0][1]),
     .ing0_data        (ing_row_data[0][0]),
@@ -296,7 +303,7 @@ module rfe_top (
   // Slice 2, south row, column 2
   rfe_slice u_slice_2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[2]),
     .slice_id         (3'd2),
     .ing0_valid       (ing_row_valid[0][0][2]),
     .ing0_data        (ing_row_data[0][0]),
@@ -331,7 +338,7 @@ module rfe_top (
   // Slice 3, south row, column 3
   rfe_slice u_slice_3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[3]),
     .slice_id         (3'd3),
     .ing0_valid       (ing_row_valid[0][0][3]),
     .ing0_data        (ing_row_data[0][0]),
@@ -366,7 +373,7 @@ module rfe_top (
   // Slice 4, north row, column 0
   rfe_slice u_slice_4 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[4]),
     .slice_id         (3'd4),
     .ing0_valid       (ing_row_valid[1][0][0]),
     .ing0_data        (ing_row_data[1][0]),
@@ -401,7 +408,7 @@ module rfe_top (
   // Slice 5, north row, column 1
   rfe_slice u_slice_5 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[5]),
     .slice_id         (3'd5),
     .ing0_valid       (ing_row_valid[1][0][1]),
     .ing0_data        (ing_row_data[1][0]),
@@ -436,7 +443,7 @@ module rfe_top (
   // Slice 6, north row, column 2
   rfe_slice u_slice_6 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[6]),
     .slice_id         (3'd6),
     .ing0_valid       (ing_row_valid[1][0][2]),
     .ing0_data        (ing_row_data[1][0]),
@@ -471,7 +478,7 @@ module rfe_top (
   // Slice 7, north row, column 3
   rfe_slice u_slice_7 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[7]),
     .slice_id         (3'd7),
     .ing0_valid       (ing_row_valid[1][0][3]),
     .ing0_data        (ing_row_data[1][0]),
