@@ -46,7 +46,10 @@ Core reset alone
   assertion of ``rst_n`` until the sweep has ended in every slice. SA state
   does not survive a core reset, so firmware installs its SAs again. The APB
   registers keep their values, and the core takes them again when the sweep
-  ends.
+  ends. The ports open only once the core has its settings again, so they stay
+  closed while ``presetn`` is low. An SA command that has reached the core
+  when the core reset is asserted is carried out after the sweep and then
+  acknowledged.
 
 APB reset alone
   The registers return to their defaults and a command in flight is abandoned
@@ -513,10 +516,15 @@ Test
 Update
   On a completion with ``pass``, the slice reads the row again. If ``valid``
   is clear or ``gen`` differs from the completion's, the packet is released as
-  ``STALE_SA`` and nothing is written. Otherwise the same test is repeated on
+  ``STALE_SA`` and the row is left as it was. Otherwise the same test is repeated on
   ``n``; a failure releases it as ``REPLAY_LATE``. A pass sets the bit, and for
   ``n > T`` clears the bits of the numbers from ``T + 1`` to ``n - 1`` and sets
   T to ``n``. The packet is then released as ``DECRYPTED``.
+
+Install generation
+  The two-bit generation matches again after four installs of one row.
+  Firmware must not install one row a fourth time while a packet tested
+  before the first of those installs can still be in flight.
 
 Two-cycle rule
   An update is visible to the next test and the next update of its SA that
@@ -530,7 +538,10 @@ Each context has a 12-bit tag (a hash of its key) in flip-flops, and any free
 row can hold any key.
 
 * A fragment whose tag matches no live context opens a context in the lowest
-  free row. With no free row it is released as ``CTX_FULL``.
+  free row. With no free row it is released as ``CTX_FULL``. Every open
+  datagram holds a fragment entry and fragments leave 32 entries free, so at
+  most 224 contexts are live at once and a free row is always found in
+  practice.
 * A fragment whose tag matches a live context with another key (a tag clash) is
   released as ``CTX_FULL`` and the context is left as it is.
 * Every buffer, fragment or unfragmented packet, holds one of the slice's 256
@@ -548,15 +559,19 @@ row can hold any key.
   (``offset * 8 + length`` of the last fragment), and the fragments tile it
   exactly. The tiling test compares a 16-bit sum of ``H(end) - H(start)``
   over the fragments with ``H(length) - H(0)``, where ``H`` is the 16-bit
-  mixing function of the specification. A single duplicate that takes the
-  place of a missing fragment of the same length is caught by it, and other
-  mismatches are missed with a probability of about 2^-16.
+  mixing function of the specification. A duplicate that takes the place of
+  a missing fragment of the same length escapes it with a probability of
+  about 4 in 10,000 (over fragment lengths of 8 to 4,096 bytes), and then the
+  datagram is dispatched with the duplicate and fails its integrity check.
 * When the lengths add up to the datagram's length or more but the tiling test
-  fails, or a fragment ends past a known length, the whole datagram is
+  fails, or a fragment ends past the length known when it arrives, the whole datagram is
   released as ``OVERLAP`` (outer IPv6 requires this of overlapping fragments).
 * A complete datagram is tested with the SA number and sequence number of its
   first fragment and dispatched or dropped like an unfragmented packet.
-* The ageing sweep visits one row every ``AGE_INTERVAL`` cycles. A row that is
+* When several outcomes apply to one fragment, ``HOME`` comes first, then
+  ``CTX_FULL``, then ``FRAG_FULL``. A fragment released so touches no context.
+* The ageing sweep steps to the next row every ``AGE_INTERVAL`` cycles (0
+  counts as 1) and waits while a live row's visit waits for its round. A row that is
   visited twice with no fragment between the visits is released as
   ``TIMEOUT``, so a datagram times out between one and two full sweeps after
   its last fragment.
