@@ -573,8 +573,9 @@ row can hold any key.
 * The ageing sweep steps to the next row every ``AGE_INTERVAL`` cycles (0
   counts as 1) and waits while a live row's visit waits for its round. A row that is
   visited twice with no fragment between the visits is released as
-  ``TIMEOUT``, so a datagram times out between one and two full sweeps after
-  its last fragment.
+  ``TIMEOUT``, so with idle rounds a datagram times out between one and two
+  full sweeps after its last fragment. Under load each live row's visit can
+  wait up to 8 rounds for its round, which delays the sweep by as much.
 
 Order where requests meet
 -------------------------
@@ -611,7 +612,8 @@ Slice ports
 -----------
 
 Every slice port is driven by a flip-flop or captured into one, with no logic
-between the pin and the register. The links are credit-based, and each
+between the pin and the register. The data outputs (``dsp_data``,
+``rel_data`` and ``sa_rdata``) hold their value between transfers. The links are credit-based, and each
 receiver returns its full depth as credit pulses after its reset (the input
 and completion queues after the sweep).
 

@@ -86,6 +86,7 @@ module rfe_slice_tb;
   // Clock, reset and run control
   real period_ns = 1.149;
   logic clk = 1'b0;
+  logic tick = 1'b0;
   logic rst_n = 1'b0;
   string test_name = "";
   int errors = 0;
@@ -127,6 +128,19 @@ module rfe_slice_tb;
   logic [7:0]   scan_in = 8'd0;
   logic [7:0]   scan_out;
 
+  // Outputs as the slice drives them; the names above hold their values sampled before each rising edge
+  logic         dut_ing_credit;
+  logic         dut_dsp_valid;
+  logic [191:0] dut_dsp_data;
+  logic         dut_cpl_credit;
+  logic         dut_rel_valid;
+  logic [79:0]  dut_rel_data;
+  logic         dut_sa_ack;
+  logic [63:0]  dut_sa_rdata;
+  logic [10:0]  dut_sts_event;
+  logic         dut_sts_ready;
+  logic [7:0]   dut_scan_out;
+
   rfe_slice dut (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -135,30 +149,30 @@ module rfe_slice_tb;
     .ing0_data        (ing0_data),
     .ing1_valid       (ing1_valid),
     .ing1_data        (ing1_data),
-    .ing_credit       (ing_credit),
-    .dsp_valid        (dsp_valid),
-    .dsp_data         (dsp_data),
+    .ing_credit       (dut_ing_credit),
+    .dsp_valid        (dut_dsp_valid),
+    .dsp_data         (dut_dsp_data),
     .dsp_credit       (dsp_credit),
     .cpl0_valid       (cpl0_valid),
     .cpl0_data        (cpl0_data),
     .cpl1_valid       (cpl1_valid),
     .cpl1_data        (cpl1_data),
-    .cpl_credit       (cpl_credit),
-    .rel_valid        (rel_valid),
-    .rel_data         (rel_data),
+    .cpl_credit       (dut_cpl_credit),
+    .rel_valid        (dut_rel_valid),
+    .rel_data         (dut_rel_data),
     .rel_credit       (rel_credit),
     .cfg_age_interval (cfg_age_interval),
     .sa_req           (sa_req),
     .sa_write         (sa_write),
     .sa_row           (sa_row),
     .sa_wdata         (sa_wdata),
-    .sa_ack           (sa_ack),
-    .sa_rdata         (sa_rdata),
-    .sts_event        (sts_event),
-    .sts_ready        (sts_ready),
+    .sa_ack           (dut_sa_ack),
+    .sa_rdata         (dut_sa_rdata),
+    .sts_event        (dut_sts_event),
+    .sts_ready        (dut_sts_ready),
     .scan_en          (scan_en),
     .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .scan_out         (dut_scan_out)
   );
 
   // Reset state
@@ -208,8 +222,6 @@ module rfe_slice_tb;
   release_beat_t release_beats[$];
   bit have_release_index = 1'b0;
   int last_release_index = 0;
-  bit have_dispatch_index = 1'b0;
-  int last_dispatch_index = 0;
   int last_unfragmented_ordinal = -1;
   int released_count[11];
   int event_count[11];
@@ -261,6 +273,12 @@ module rfe_slice_tb;
   bit case_mode = 1'b0;
   string case_name = "";
   longint credits_back_at = 0;
+
+  // Data outputs of the previous cycle, compared while no transfer is shown
+  logic [191:0] last_dsp_data = '0;
+  logic [79:0]  last_rel_data = '0;
+  logic [63:0]  last_sa_rdata = '0;
+  bit           last_edge_out_of_reset = 1'b0;
 
   // Next values of the driven ports
   logic         next_ing0_valid;
@@ -751,13 +769,9 @@ module rfe_slice_tb;
     if (!fields_ok) error($sformatf("dispatch %s: beats of one packet carry different tag, sa, gen, esn or flags", list_text(handles)));
     if (beats[0].tag[10:8] != slice_id) error($sformatf("dispatch %s: tag slice %0d, slice_id is %0d", list_text(handles), beats[0].tag[10:8], slice_id));
 
-    // Reorder index grows in dispatch order
-    if (have_dispatch_index && ((index - last_dispatch_index) & 255) == 0)
-      error($sformatf("dispatch %s: reorder index %0d repeated", list_text(handles), index));
+    // Reorder index never in flight twice; 255 drops between two dispatches legally bring an index back
     if (dispatched_index.exists(index))
       error($sformatf("dispatch %s: reorder index %0d still in flight", list_text(handles), index));
-    have_dispatch_index = 1'b1;
-    last_dispatch_index = index;
 
     // Buffers
     foreach (beats[i]) begin
@@ -1120,9 +1134,46 @@ module rfe_slice_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Cycle work: sample at the edge, then drive for the next cycle
+  // Cycle work: outputs sampled before the edge, inputs driven after it
 
-  always @(posedge clk) cycle_work();
+  // Sample the outputs 0.1 ns before the rising edge, so that no evaluation order at the edge can change them
+  localparam real SAMPLE_LEAD_NS = 0.1;
+  // Drive the inputs 0.1 ns after the rising edge, so that the slice takes them at the next edge only
+  localparam real DRIVE_DELAY_NS = 0.1;
+
+  function automatic void sample_outputs();
+    ing_credit = dut_ing_credit;
+    dsp_valid = dut_dsp_valid;
+    dsp_data = dut_dsp_data;
+    cpl_credit = dut_cpl_credit;
+    rel_valid = dut_rel_valid;
+    rel_data = dut_rel_data;
+    sa_ack = dut_sa_ack;
+    sa_rdata = dut_sa_rdata;
+    sts_event = dut_sts_event;
+    sts_ready = dut_sts_ready;
+    scan_out = dut_scan_out;
+  endfunction
+
+  // Run the clock; the scoreboard acts first at each drive point, then the test tasks waiting on tick
+  task automatic run_clock();
+    int period_ps = int'(period_ns * 1000.0);
+    real high_ns = real'(period_ps / 2) / 1000.0;
+    real low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns - SAMPLE_LEAD_NS);
+      sample_outputs();
+      #(SAMPLE_LEAD_NS);
+      clk = 1'b1;
+      #(DRIVE_DELAY_NS);
+      cycle_work();
+      watchdog();
+      tick = 1'b1;
+      #(high_ns - DRIVE_DELAY_NS);
+      clk = 1'b0;
+      tick = 1'b0;
+    end
+  endtask
 
   task automatic cycle_work();
     dispatch_beat_t dbeat;
@@ -1130,6 +1181,17 @@ module rfe_slice_tb;
     int sent_now;
 
     cycle++;
+
+    // Check that the data outputs hold between transfers, once an edge out of reset has loaded them
+    if (last_edge_out_of_reset) begin
+      if (dsp_valid === 1'b0 && dsp_data !== last_dsp_data) error("dsp_data changed with no dispatch beat");
+      if (rel_valid === 1'b0 && rel_data !== last_rel_data) error("rel_data changed with no release beat");
+      if (sa_ack === 1'b0 && sa_rdata !== last_sa_rdata) error("sa_rdata changed with no acknowledge");
+    end
+    last_dsp_data = dsp_data;
+    last_rel_data = rel_data;
+    last_sa_rdata = sa_rdata;
+    last_edge_out_of_reset = (rst_n === 1'b1);
     next_ing0_valid = 1'b0;
     next_ing1_valid = 1'b0;
     next_ing0_data = ing0_data;
@@ -1143,12 +1205,12 @@ module rfe_slice_tb;
     next_sa_req = 1'b0;
 
     if (!rst_n) begin
-      // Core reset: outputs quiet once the reset has been seen at an edge
+      // Core reset: the slice registers rst_n, so its outputs are low only after the second edge that samples it low
       reset_cycles++;
       sweeping = 1'b0;
       sweep_cycles = 0;
       ready_seen = 1'b0;
-      if (reset_cycles >= 2) begin
+      if (reset_cycles >= 3) begin
         if (dsp_valid !== 1'b0 || rel_valid !== 1'b0 || ing_credit !== 1'b0 || cpl_credit !== 1'b0 ||
             sa_ack !== 1'b0 || sts_event !== 11'd0 || sts_ready !== 1'b0)
           error($sformatf("output active during reset: dsp_valid %b rel_valid %b ing_credit %b cpl_credit %b sa_ack %b sts_event %b sts_ready %b",
@@ -1367,26 +1429,25 @@ module rfe_slice_tb;
       end
     end
 
-    ing0_valid <= next_ing0_valid;
-    ing0_data <= next_ing0_data;
-    ing1_valid <= next_ing1_valid;
-    ing1_data <= next_ing1_data;
-    cpl0_valid <= next_cpl0_valid;
-    cpl0_data <= next_cpl0_data;
-    cpl1_valid <= next_cpl1_valid;
-    cpl1_data <= next_cpl1_data;
-    dsp_credit <= next_dsp_credit;
-    rel_credit <= next_rel_credit;
-    sa_req <= next_sa_req;
+    ing0_valid = next_ing0_valid;
+    ing0_data = next_ing0_data;
+    ing1_valid = next_ing1_valid;
+    ing1_data = next_ing1_data;
+    cpl0_valid = next_cpl0_valid;
+    cpl0_data = next_cpl0_data;
+    cpl1_valid = next_cpl1_valid;
+    cpl1_data = next_cpl1_data;
+    dsp_credit = next_dsp_credit;
+    rel_credit = next_rel_credit;
+    sa_req = next_sa_req;
     if (next_sa_req) begin
-      sa_write <= command_write;
-      sa_row <= command_row[7:0];
-      sa_wdata <= command_data;
+      sa_write = command_write;
+      sa_row = command_row[7:0];
+      sa_wdata = command_data;
     end
   endtask
 
-  // Watchdog
-  always @(posedge clk) begin
+  function automatic void watchdog();
     if (!bench_done && cycle > max_cycles) begin
       error($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
       finish_bench();
@@ -1400,7 +1461,7 @@ module rfe_slice_tb;
     end
     if (cycle % 20000 == 0) $display("[cycle %0d] progress: %0d dispatched, %0d released, %0d handles out, %0d errors",
                                      cycle, dispatched_packets, released_packets, unreleased, errors);
-  end
+  endfunction
 
   function automatic bit open_only(int handle);
     int last;
@@ -1439,7 +1500,7 @@ module rfe_slice_tb;
   // Test helpers
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge tick);
   endtask
 
   function automatic Buffer new_buffer(int handle);
@@ -1501,14 +1562,14 @@ module rfe_slice_tb;
   endfunction
 
   task automatic wait_sent();
-    while (ingress.size() > 0) @(posedge clk);
+    while (ingress.size() > 0) @(posedge tick);
   endtask
 
   // Nothing in flight that the bench waits for, and no port activity for a while
   task automatic wait_quiet(int idle = 40);
     longint start = cycle;
     forever begin
-      @(posedge clk);
+      @(posedge tick);
       if (ingress.size() == 0 && engine.size() == 0 && held.size() == 0 && !sa_busy && ing_credits == INQ_DEPTH &&
           dispatch_beats.size() == 0 && release_beats.size() == 0 && cycle - last_activity >= idle &&
           dispatched_index.size() == 0)
@@ -1522,34 +1583,35 @@ module rfe_slice_tb;
   endtask
 
   task automatic set_age_interval(int interval);
-    @(posedge clk);
-    cfg_age_interval <= 16'(interval);
+    @(posedge tick);
+    cfg_age_interval = 16'(interval);
     age_interval = interval;
     age_changed_at = cycle + 2;
   endtask
 
-  // Let every open context age out, then restore the interval
+  // Let every open context age out, then restore the interval. The sweep runs on for two more rounds of
+  // every row, so that a row left live by mistake times out again while the scoreboard watches.
   task automatic age_out();
     int saved = age_interval;
     longint start = cycle;
     wait_quiet(20);
-    if (unreleased == 0) return;
-    $display("[cycle %0d] ageing out %0d open buffers", cycle, unreleased);
+    if (unreleased > 0) $display("[cycle %0d] ageing out %0d open buffers", cycle, unreleased);
     set_age_interval(1);
-    while (unreleased > 0 && cycle - start < 30000) @(posedge clk);
+    while (unreleased > 0 && cycle - start < 30000) @(posedge tick);
     if (unreleased > 0) error($sformatf("age_out: %0d handles never released", unreleased));
     wait_quiet(20);
+    wait_cycles(3 * SWEEP_CYCLES + 64);
     set_age_interval(saved);
   endtask
 
   task automatic sa_command(bit write, int row, bit [63:0] data, output bit [63:0] result);
-    while (sa_busy) @(posedge clk);
+    while (sa_busy) @(posedge tick);
     command_write = write;
     command_row = row;
     command_data = data;
     sa_busy = 1'b1;
     sa_issue = 1'b1;
-    while (sa_busy) @(posedge clk);
+    while (sa_busy) @(posedge tick);
     result = command_result;
   endtask
 
@@ -1557,7 +1619,7 @@ module rfe_slice_tb;
   task automatic install(int row, bit [63:0] top, bit esn);
     bit [63:0] result;
     freeze_row[row]++;
-    while (completions_in_flight[row] > 0) @(posedge clk);
+    while (completions_in_flight[row] > 0) @(posedge tick);
     sa_command(1'b1, row, install_word(top, esn), result);
     freeze_row[row]--;
   endtask
@@ -1582,8 +1644,8 @@ module rfe_slice_tb;
   // Core reset with the checks that follow it
   task automatic core_reset(int low_cycles = 6, bit garbage = 1'b0, int read_row_at_ready = -1, int again_after = -1,
                             int install_row_at_ready = -1);
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(posedge tick);
+    rst_n = 1'b0;
     reset_garbage = garbage;
     wait_cycles(low_cycles);
     reset_garbage = 1'b0;
@@ -1604,7 +1666,6 @@ module rfe_slice_tb;
     release_beats.delete();
     dispatched_index.delete();
     have_release_index = 1'b0;
-    have_dispatch_index = 1'b0;
     last_unfragmented_ordinal = -1;
     unreleased = 0;
     groups.delete();
@@ -1622,7 +1683,7 @@ module rfe_slice_tb;
     end
 
     // The top buffers return their depth after their own reset
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     dsp_startup = TOP_BUFFER_DEPTH;
     rel_startup = TOP_BUFFER_DEPTH;
     last_activity = cycle;
@@ -1632,19 +1693,19 @@ module rfe_slice_tb;
     if (again_after >= 0) begin
       wait_cycles(again_after);
       $display("[cycle %0d] core reset again during the sweep", cycle);
-      rst_n <= 1'b0;
+      rst_n = 1'b0;
       wait_cycles(3);
       dsp_slice_credits = 0;
       rel_slice_credits = 0;
       dsp_take.delete();
       rel_take.delete();
-      rst_n <= 1'b1;
+      rst_n = 1'b1;
       dsp_startup = TOP_BUFFER_DEPTH;
       rel_startup = TOP_BUFFER_DEPTH;
     end
 
     while (!ready_seen) begin
-      @(posedge clk);
+      @(posedge tick);
       if (sweep_cycles > SWEEP_CYCLES + 64) begin
         error("sts_ready never rose after reset");
         finish_bench();
@@ -1657,7 +1718,7 @@ module rfe_slice_tb;
     end
     if (install_row_at_ready >= 0) install(install_row_at_ready, 64'h7_0000_0000, 1'b1);
     while (ing_credits < INQ_DEPTH || cpl_credits < CPLQ_DEPTH) begin
-      @(posedge clk);
+      @(posedge tick);
       if (cycle - ready_at > 64) begin
         error($sformatf("after the sweep only %0d ingress and %0d completion credits came back", ing_credits, cpl_credits));
         break;
@@ -1669,9 +1730,9 @@ module rfe_slice_tb;
 
   task automatic start_run(int slice, int interval);
     $display("[cycle %0d] run %s on slice_id %0d, AGE_INTERVAL %0d", cycle, test_name, slice, interval);
-    @(posedge clk);
-    slice_id <= 3'(slice);
-    cfg_age_interval <= 16'(interval);
+    @(posedge tick);
+    slice_id = 3'(slice);
+    cfg_age_interval = 16'(interval);
     age_interval = interval;
     wait_cycles(2);
     core_reset(6);
@@ -1823,6 +1884,25 @@ module rfe_slice_tb;
     if (figure > 3.0) error($sformatf("the slice took one packet every %0.3f cycles, the limit is 3", figure));
   endtask
 
+  // Advance the window by each step, then offer every number of the new window once: the bits kept must
+  // drop the number as REPLAY and the bits cleared must let it pass, so any wrong bit of the range mask shows
+  task automatic sweep_window(int row, inout bit [63:0] top, int steps[$]);
+    for (int n = 0; n < WINDOW; n++) void'(push_packet(local_sa(row), 32'(top - 64'(n))));
+    wait_sent();
+    wait_quiet(20);
+    foreach (steps[i]) begin
+      int h;
+      top = top + 64'(steps[i]);
+      h = push_packet(local_sa(row), top[31:0]);
+      must(h, ST_DECRYPTED);
+      wait_sent();
+      wait_quiet(10);
+      for (int n = WINDOW - 1; n >= 1; n--) void'(push_packet(local_sa(row), 32'(top - 64'(n))));
+      wait_sent();
+      wait_quiet(10);
+    end
+  endtask
+
   // Two-cycle rule, R8, integrity failures, NO_SA, sequence number zero, back-pressure
   task automatic run_window();
     bit [63:0] t = 64'h0000_1000;
@@ -1927,6 +2007,30 @@ module rfe_slice_tb;
     wait_sent();
     wait_quiet();
 
+    // Range masks of the window advance, each bound below, above and across the wrap
+    begin
+      int steps[$] = '{5, 64, 3, 120, 3, 55, 7, 130, 60, 2, 255, 256, 300, 17, 100, 1};
+      bit [63:0] top = {4'h0, 28'h555_5555, 32'hffff_ff00};
+      int replays_before = test_replays;
+      for (int i = 0; i < 8; i++) steps.push_back(random_range(1, 255));
+      $display("[cycle %0d] window advances by %0d steps, every number of the window offered after each", cycle, steps.size());
+      install(12, top, 1'b1);
+      sweep_window(12, top, steps);
+      $display("[cycle %0d] %0d numbers dropped as replays in the sweep", cycle, test_replays - replays_before);
+      expect_row(12, top);
+    end
+
+    // High-water bits set and clear in turn, through an install and an update
+    install(13, {4'h0, 28'haaa_aaaa, 32'h5555_5500}, 1'b1);
+    expect_row(13, {4'h0, 28'haaa_aaaa, 32'h5555_5500});
+    h = push_packet(local_sa(13), 32'h5555_5502);
+    must(h, ST_DECRYPTED);
+    wait_sent();
+    wait_quiet();
+    expect_row(13, {4'h0, 28'haaa_aaaa, 32'h5555_5502});
+    install(13, {4'h0, 28'h555_5555, 32'haaaa_aa00}, 1'b1);
+    expect_row(13, {4'h0, 28'h555_5555, 32'haaaa_aa00});
+
     // Back-pressure on dispatch and release, reordered completions
     $display("[cycle %0d] back-pressure on dispatch and release, completions held and reversed", cycle);
     rel_stall_until = cycle + 300;
@@ -1972,7 +2076,7 @@ module rfe_slice_tb;
     accepts.delete();
     record_accepts = 1'b1;
     for (int i = 1; i <= 400; i++) void'(push_packet(local_sa(1), 32'(i)));
-    while (accepts.size() < 150) @(posedge clk);
+    while (accepts.size() < 150) @(posedge tick);
     install(2, 64'h0000_3000, 1'b0);
     read_row(3, word);
     install(3, 64'h5_0000_0000, 1'b1);
@@ -1995,7 +2099,7 @@ module rfe_slice_tb;
     end
     wait_sent();
     start = cycle;
-    while (engine.size() < 8 && cycle - start < 500) @(posedge clk);
+    while (engine.size() < 8 && cycle - start < 500) @(posedge tick);
     install(9, 64'h5000_0000, 1'b0);
     h = push_packet(local_sa(9), 32'h5000_0001);
     must(h, ST_DECRYPTED);
@@ -2003,7 +2107,7 @@ module rfe_slice_tb;
     must(h, ST_DECRYPTED);
     wait_sent();
     start = cycle;
-    while (engine.size() < 10 && cycle - start < 500) @(posedge clk);
+    while (engine.size() < 10 && cycle - start < 500) @(posedge tick);
     freeze_row[9]--;
     wait_quiet();
     expect_row(9, 64'h5000_0002);
@@ -2019,7 +2123,7 @@ module rfe_slice_tb;
     $display("[cycle %0d] R5 and R9: the burst's own SA installed during the burst", cycle);
     stale_before = released_count[ST_STALE_SA];
     for (int i = 401; i <= 700; i++) void'(push_packet(local_sa(1), 32'(i)));
-    while (ingress.size() > 200) @(posedge clk);
+    while (ingress.size() > 200) @(posedge tick);
     install(1, 64'h3_0000_0000, 1'b1);
     wait_sent();
     wait_quiet();
@@ -2090,6 +2194,7 @@ module rfe_slice_tb;
     int h;
     int late[$];
     int order[$];
+    longint start;
     start_run(2, 256);
     lane_mode = LANE_RANDOM;
     completion_lane_mode = LANE_ALTERNATE;
@@ -2225,6 +2330,34 @@ module rfe_slice_tb;
       if (!b.released || b.released_at - b.in_cycle > 80)
         error($sformatf("handle %0d was not released within 80 cycles with the fragment memory full", b.handle));
     end
+
+    // A FRAG_FULL release needs no dispatch credit: the top keeps both back after two beats
+    $display("[cycle %0d] FRAG_FULL with every dispatch credit held by the top", cycle);
+    dsp_stall_until = cycle + 100000;
+    h = push_packet(local_sa(2), 32'h201);
+    must(h, ST_DECRYPTED);
+    h = push_packet(local_sa(2), 32'h202);
+    must(h, ST_DECRYPTED);
+    wait_sent();
+    start = cycle;
+    while (!both_released(h - 1, h) && cycle - start < 400) @(posedge tick);
+    if (dsp_slice_credits != 0) error($sformatf("bench: the slice holds %0d dispatch credits, none expected", dsp_slice_credits));
+    late.delete();
+    h = push_fragment(11'h0, 32'h0, v4[2], 33, 8, 1'b1);
+    must(h, ST_FRAG_FULL);
+    late.push_back(h);
+    h = push_fragment(sa, 32'h301, v4[10], 0, 8, 1'b1);
+    must(h, ST_FRAG_FULL);
+    late.push_back(h);
+    wait_sent();
+    start = cycle;
+    while (!both_released(late[0], late[1]) && cycle - start < 80) @(posedge tick);
+    foreach (late[i]) begin
+      Buffer b = buffers[late[i]];
+      if (!b.released) error($sformatf("handle %0d waited for a dispatch credit that a FRAG_FULL release does not need", b.handle));
+    end
+    dsp_stall_until = cycle;
+    wait_quiet();
     age_out();
 
     // S3: tag clashes while the entries run down to the reserve
@@ -2240,6 +2373,21 @@ module rfe_slice_tb;
     end
     wait_sent();
     wait_quiet();
+    age_out();
+
+    // S5: a context in every row that the reserve allows, each then completed by its last fragment
+    $display("[cycle %0d] 216 contexts opened, then each completed by its last fragment", cycle);
+    install(5, 64'h2_0000_0000, 1'b1);
+    key_pool.delete();
+    clash_keys.delete();
+    open_contexts(216, 1'b0, 5);
+    for (int i = 0; i < key_pool.size(); i += 8) begin
+      for (int j = i; j < i + 8 && j < key_pool.size(); j++) void'(push_fragment(11'h0, 32'h0, key_pool[j], 1, 8, 1'b0,
+                                                                                   1'b1, 1'b1));
+      wait_sent();
+      wait_quiet(20);
+    end
+    if (contexts_live != 0) error($sformatf("bench: %0d contexts still open after their last fragments", contexts_live));
     age_out();
     finish_run();
   endtask
@@ -2304,7 +2452,7 @@ module rfe_slice_tb;
     set_age_interval(1);
     next_start = cycle + 4;
     while (started < 240 || f1_time.size() > 0) begin
-      @(posedge clk);
+      @(posedge tick);
       while (f1_time.size() > 0 && f1_time[0] <= cycle) begin
         int k = f1_key.pop_front();
         void'(f1_time.pop_front());
@@ -2360,6 +2508,34 @@ module rfe_slice_tb;
     end
     $display("[cycle %0d] race outcomes: %0d datagrams completed, %0d timed out before their last fragment", cycle, completed, timed_out);
     if (completed == 0 || timed_out == 0) error("the race did not straddle the ageing visit: one outcome never happened");
+
+    // A full-rate burst leaves no idle round, so the visits must be forced: open datagrams still time out in it
+    $display("[cycle %0d] four open datagrams during a full-rate burst of 1500 packets, AGE_INTERVAL 1", cycle);
+    set_age_interval(1);
+    lane_mode = LANE_BOTH;
+    completion_lane_mode = LANE_BOTH;
+    engine_latency_max = 0;
+    begin
+      int opened[$];
+      longint burst_end;
+      for (int d = 0; d < 4; d++) begin
+        h = push_fragment(sa, 32'h0000_2000 + d, pool[20 + d], 0, 64, 1'b1);
+        must(h, ST_TIMEOUT);
+        opened.push_back(h);
+      end
+      for (int i = 0; i < 1500; i++) void'(push_packet(sa, 32'h0000_3000 + i));
+      wait_sent();
+      burst_end = cycle;
+      foreach (opened[i]) begin
+        Buffer b = buffers[opened[i]];
+        if (b.released) $display("[cycle %0d] handle %0d timed out %0d cycles after it entered", cycle, b.handle, b.released_at - b.in_cycle);
+        if (!b.released || b.released_at > burst_end ||
+            b.released_at - b.in_cycle > longint'(4 * SWEEP_CYCLES) * age_interval)
+          error($sformatf("handle %0d did not time out within four sweeps during the burst (in at %0d, released %0d at %0d, burst ends %0d)",
+                          b.handle, b.in_cycle, b.released, b.released_at, burst_end));
+      end
+    end
+    wait_quiet();
     finish_run();
   endtask
 
@@ -2372,9 +2548,9 @@ module rfe_slice_tb;
     longint start;
     test_name = "reset";
     $display("[cycle %0d] run reset on slice_id 3", cycle);
-    @(posedge clk);
-    slice_id <= 3'd3;
-    cfg_age_interval <= 16'd256;
+    @(posedge tick);
+    slice_id = 3'd3;
+    cfg_age_interval = 16'd256;
     age_interval = 256;
     wait_cycles(2);
     core_reset(6, 1'b0, 0);
@@ -2399,7 +2575,7 @@ module rfe_slice_tb;
     for (int i = 1; i <= 80; i++) void'(push_packet(local_sa(1 + i % 3), (i % 3 == 2) ? 32'h0000_3000 + i : 32'(i)));
     dispatched_before = dispatched_packets;
     start = cycle;
-    while (dispatched_packets < dispatched_before + 30 && cycle - start < 2000) @(posedge clk);
+    while (dispatched_packets < dispatched_before + 30 && cycle - start < 2000) @(posedge tick);
     $display("[cycle %0d] core reset with %0d handles out and %0d descriptors waiting; stale traffic offered during it",
              cycle, unreleased, ingress.size());
     core_reset(6, 1'b1, 1, 100, 1);
@@ -2526,7 +2702,7 @@ module rfe_slice_tb;
 
       // Pace the generator and mix in commands and stalls
       if (step % 50 == 0) begin
-        while (ingress.size() > 40) @(posedge clk);
+        while (ingress.size() > 40) @(posedge tick);
       end
       if (step % 400 == 100 && hold_count == 0) hold_next(random_range(2, 4));
       if (step % 600 == 300) begin
@@ -2653,7 +2829,7 @@ module rfe_slice_tb;
     $fclose(fd);
     wait_sent();
     start = cycle;
-    while (unreleased > 0 && cycle - start < 40000) @(posedge clk);
+    while (unreleased > 0 && cycle - start < 40000) @(posedge tick);
     if (unreleased > 0) begin
       foreach (buffers[i]) if (buffers[i].sent && !buffers[i].released) begin
         error($sformatf("handle %0d never released", i));
@@ -2676,9 +2852,9 @@ module rfe_slice_tb;
     string line;
     string name;
     int fd;
-    @(posedge clk);
-    slice_id <= 3'd0;
-    cfg_age_interval <= 16'd1;
+    @(posedge tick);
+    slice_id = 3'd0;
+    cfg_age_interval = 16'd1;
     age_interval = 1;
     case_mode = 1'b1;
     lane_mode = LANE_ZERO;
@@ -2714,10 +2890,7 @@ module rfe_slice_tb;
     end
     history_reset();
     fork
-      forever begin
-        #(period_ns / 2.0);
-        clk = ~clk;
-      end
+      run_clock();
     join_none
     wait_cycles(4);
     case (test_name)
