@@ -7,7 +7,7 @@ JOBS ?= 8
 
 .PHONY: test ci-steps model model-check queues \
         bench-slice bench-top mutants-slice mutants-top \
-        slice-place top-synth top-place early-slice early-top \
+        slice-place slice-views top-synth top-floorplan top-place early-slice early-top \
         floorplan-check-slice floorplan-check-top signoff clean
 
 # Continuous integration: every step of ci-steps, with a closing count
@@ -15,7 +15,8 @@ test:
 	bash scripts/ci.sh
 
 ci-steps:
-	@echo model-check bench-slice bench-top slice-place early-slice floorplan-check-slice top-synth early-top
+	@echo "function: model-check bench-slice bench-top mutants-slice mutants-top"
+	@echo "flow: slice-place floorplan-check-slice early-slice slice-views top-synth early-top top-floorplan floorplan-check-top"
 
 # Protocol models (outside CI: needs the rumur package)
 model:
@@ -26,7 +27,8 @@ model-check:
 	$(PYTHON) -m model.ref.run_cases tests/cases/*.case
 
 queues:
-	$(PYTHON) -m model.ref.queues
+	mkdir -p build/model_ref
+	$(PYTHON) -m model.ref.queues | tee build/model_ref/queues.txt
 
 # Function checks of each level
 bench-slice:
@@ -40,6 +42,43 @@ mutants-slice:
 
 mutants-top:
 	$(SIGNOFF) run signoff/rfe_top.toml --only mutants -j $(JOBS) --out build/signoff/rfe_top.mutants
+
+# Physical flow of the slice through detailed placement, with its checks
+slice-place:
+	$(MAKE) -C flow/slice place measure
+
+floorplan-check-slice:
+	$(MAKE) -C flow/slice check
+
+early-slice:
+	$(SIGNOFF) run signoff/rfe_slice.toml --early build/rfe_slice/3_2_placed.odb -j $(JOBS) --out build/signoff/rfe_slice.early
+
+# Slice abstract and Liberty from the placed slice, one session per corner
+slice-views:
+	$(MAKE) -C flow/top slice-abstract OWN_SLICE_VIEWS=$(CURDIR)/build/rfe_slice/views
+
+# Top synthesis with the slice as a macro, and its floorplan and power grid
+top-synth:
+	$(MAKE) -C flow/top synth
+
+early-top:
+	$(SIGNOFF) run signoff/rfe_top.toml --early build/rfe_top/synth/rfe_top.v -j $(JOBS) --out build/signoff/rfe_top.early
+
+top-floorplan:
+	$(MAKE) -C flow/top floorplan
+
+floorplan-check-top:
+	PLACED_DB=$(CURDIR)/build/rfe_top/pnr/2_2_pdn.odb openroad -no_init -exit scripts/top/check_floorplan.tcl
+
+# Top placement with the slice abstract (outside CI: about half an hour)
+top-place:
+	$(MAKE) -C flow/top place check
+
+# Whole sign-off of both levels; the routed databases are not built yet, so
+# every layout, timing and deck check fails until they are
+signoff:
+	$(SIGNOFF) run signoff/rfe_slice.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/rfe_top.toml -j $(JOBS)
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,89 @@
+# rfe_top flow: ORFS synthesis, then the top's own floorplan, power grid and placement stages
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FLOW_DIR := $(REPO_DIR)/flow/top
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+BUILD_DIR := $(REPO_DIR)/build/rfe_top
+PNR_DIR := $(BUILD_DIR)/pnr
+SLICE_VIEWS ?= $(REPO_DIR)/build/rfe_slice/views
+
+SDC_FUNC := $(REPO_DIR)/constraints/rfe_top.func.sdc
+RTL := $(wildcard $(REPO_DIR)/rtl/common/*.sv $(REPO_DIR)/rtl/top/*.sv)
+SLICE_FILES := $(SLICE_VIEWS)/rfe_slice.lef $(SLICE_VIEWS)/rfe_slice_slow.lib
+
+# The platform overwrites DONT_USE_CELLS unless it is given here
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(NUM_CORES) SLICE_VIEWS=$(SLICE_VIEWS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/rfe_top/base
+
+STAGE_ENV := FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SDC_FUNC=$(SDC_FUNC) PNR_DIR=$(PNR_DIR)
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/rfe_top.v
+FLOORPLAN_DB := $(PNR_DIR)/2_1_floorplan.odb
+PDN_DB := $(PNR_DIR)/2_2_pdn.odb
+PLACE_DB := $(PNR_DIR)/3_place.odb
+
+.PHONY: synth floorplan place check measure ci clean
+.DELETE_ON_ERROR:
+synth: $(SYNTH_NETLIST)
+floorplan: $(PDN_DB)
+place: $(PLACE_DB)
+
+$(SLICE_FILES):
+	@echo "error: $@ is missing; build the slice abstract first (flow/slice) or set SLICE_VIEWS" >&2
+	@exit 1
+
+# Synthesize with ORFS and keep the netlist where sign-off reads it
+$(SYNTH_NETLIST): $(RTL) $(SDC_FUNC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(SLICE_FILES)
+	rm -f $(ORFS_RESULTS)/1_*
+	$(ORFS) synth
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BUILD_DIR)/orfs/reports/asap7/rfe_top/base/synth_stat.txt $(dir $@)
+	python3 $(REPO_DIR)/scripts/top/count_cells.py $(dir $@)synth_stat.txt
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tech.tcl $(SDC_FUNC)
+	mkdir -p $(PNR_DIR)
+	$(STAGE_ENV) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(PNR_DIR)/2_1_floorplan.log
+
+$(PDN_DB): $(FLOORPLAN_DB) $(FLOW_DIR)/pdn.tcl
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(PNR_DIR)/2_2_pdn.log
+
+$(PLACE_DB): $(PDN_DB) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/pins.tcl $(SDC_FUNC)
+	$(STAGE_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
+
+# Hold the placed top and these settings to the floorplan targets
+check: $(PLACE_DB)
+	$(STAGE_ENV) PLACED_DB=$(PLACE_DB) $(OPENROAD) $(REPO_DIR)/scripts/top/check_floorplan.tcl
+
+# Measure utilization, channels and the keep-out for the README
+measure: $(PLACE_DB)
+	$(STAGE_ENV) PLACED_DB=$(PLACE_DB) $(OPENROAD) $(REPO_DIR)/scripts/top/measure_floorplan.tcl
+
+ci: check
+	cd $(REPO_DIR) && signoff run signoff/rfe_top.toml --early $(PLACE_DB)
+
+# Make the slice abstract from its placed database, for use before the slice flow writes its views.
+# Each corner is written in a session of its own, from the slice SDC without set_driving_cell.
+SLICE_DB ?= $(REPO_DIR)/build/rfe_slice/3_2_placed.odb
+OWN_SLICE_VIEWS := $(BUILD_DIR)/slice_views
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_DB)
+	mkdir -p $(OWN_SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  FLOW_HOME=$(FLOW_HOME) SLICE_DB=$(SLICE_DB) SLICE_CORNER=$$corner OUT_DIR=$(OWN_SLICE_VIEWS) \
+	    SLICE_SDC=$(REPO_DIR)/constraints/rfe_slice.func.sdc \
+	    $(OPENROAD) $(FLOW_DIR)/slice_abstract.tcl 2>&1 | tee $(OWN_SLICE_VIEWS)/$$corner.log || exit 1; \
+	done
+	@echo "Run the top with SLICE_VIEWS=$(OWN_SLICE_VIEWS)"
+
+clean:
+	rm -rf $(BUILD_DIR)/orfs $(BUILD_DIR)/synth $(PNR_DIR)

@@ -1,0 +1,34 @@
+# rfe_top power grid
+
+source [file join [file dirname [info script]] tech.tcl]
+read_db $::env(PNR_DIR)/2_1_floorplan.odb
+read_sdc $::env(SDC_FUNC)
+set_layers
+
+# Connect cells, taps and slices to the rails
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the mesh: rails on M1 and M2, straps on M7, mesh on M8 and M9
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+
+# Space the cuts above M6 as the DRC deck wants; pdngen's default arrays are too tight
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the M7 straps onto the slices' M6 supply pins
+define_pdn_grid -name slice -macro -cells rfe_slice -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+write_db $::env(PNR_DIR)/2_2_pdn.odb

@@ -1,0 +1,48 @@
+# rfe_top libraries and layers
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set slice_views $::env(SLICE_VIEWS)
+
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the slow corner: LVT and SLVT for logic, RVT for the port driver and clock gate
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+    }
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $slice_views/rfe_slice_slow.lib
+
+# Keep synthesis' exclusions for the resizer; RVT cells stay for the port driver and clock gates alone
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
+
+# Read the physical views when the stage starts from a netlist
+proc read_physical_views {} {
+    global platform_dir slice_views
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor {L SL R} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    read_lef $slice_views/rfe_slice.lef
+}
+
+# Set wire parasitics and layers
+proc set_layers {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+
+    # Give the power mesh layers the extraction rules' resistance, which the platform leaves out
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Estimate signal wires on M4 to M7, where the top's long nets run. The platform's default
+    # averages in M2 and M3 and doubles the resistance of a bus that crosses a strip.
+    set_wire_rc -signal -layers {M4 M5 M6 M7}
+
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
