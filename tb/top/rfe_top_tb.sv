@@ -302,6 +302,8 @@ module rfe_top_tb;
   int knob_bad = 50;
   int max_pieces = 4;
   int offer_percent = 100;
+  bit row_split = 1'b0;
+  int reserved_tag [8];
 
   // Engines
   logic [255:0] engine_fifo [2][$];
@@ -321,6 +323,11 @@ module rfe_top_tb;
   int case_hold_size = 0;
   int case_hold_after = 0;
   int release_mode [2];
+  int ready_percent = 50;
+
+  // Progress of each slice's releases while it holds buffers
+  int starve_limit = 0;
+  longint last_release_cycle [8];
 
   // Core reset tracking
   bit quiet = 1'b1;
@@ -371,6 +378,13 @@ module rfe_top_tb;
       end
     end
     return result;
+  endfunction
+
+  // Context tag of the specification (Reassembly rules)
+  function automatic int context_tag(int tunnel, logic [31:0] frag_id);
+    logic [11:0] t;
+    t = 12'(tunnel);
+    return int'(frag_id[11:0] ^ frag_id[23:12] ^ {4'h0, frag_id[31:24]} ^ {t[5:0], t[11:6]});
   endfunction
 
   function automatic logic [255:0] descriptor(int handle, int length, bit frag, bit more, int offset,
@@ -502,6 +516,10 @@ module rfe_top_tb;
     pk.check_esn = 1'b1;
     frag_id = t.ipv6 ? 32'(t.next_frag_id) : {16'h0, 16'(t.next_frag_id)};
     t.next_frag_id++;
+    while (context_tag(t.index, frag_id) == reserved_tag[t.slice]) begin
+      frag_id = t.ipv6 ? 32'(t.next_frag_id) : {16'h0, 16'(t.next_frag_id)};
+      t.next_frag_id++;
+    end
     starts.push_back(0);
     foreach (cuts[i]) begin
       ends.push_back(cuts[i]);
@@ -550,7 +568,9 @@ module rfe_top_tb;
     Packet pk;
     logic [63:0] n;
     int index;
-    slice = target_slice >= 0 ? target_slice : $urandom_range(7, 0);
+    if (target_slice >= 0) slice = target_slice;
+    else if (row_split) slice = 4 * stream + $urandom_range(3, 0);
+    else slice = $urandom_range(7, 0);
     t = pick_tunnel(slice);
     sa = pick_sa(t);
     pick = $urandom_range(999, 0);
@@ -587,12 +607,13 @@ module rfe_top_tb;
 
     // Replay of a number already decrypted
     if (pick >= 0 && pick < knob_replay && replay_sa.size() > 0) begin
+      Sa replayed;
       index = $urandom_range(replay_sa.size() - 1, 0);
-      sa = replay_sa[index];
+      replayed = replay_sa[index];
       n = replay_n[index];
-      if (sa.installed && (target_slice < 0 || sa.slice == target_slice)
-          && (!sa.esn || sa.next_n - n < 64'd200)) begin
-        pk = make_single(stream, sa.tunnel, sa.number, n, REPLAY, 1'b1);
+      if (replayed.installed && (target_slice < 0 || replayed.slice == target_slice)
+          && (!replayed.esn || replayed.next_n - n < 64'd200)) begin
+        pk = make_single(stream, replayed.tunnel, replayed.number, n, REPLAY, 1'b1);
         return;
       end
     end
@@ -750,7 +771,8 @@ module rfe_top_tb;
     end
     b.accepted = 1'b1;
     pk.accept_cycle = cycle;
-    if (trace) $display("[cycle %0d] ingress %0d handle %0d", cycle, stream, b.handle);
+    if (trace) $display("[cycle %0d] ingress %0d handle %0d slice %0d sa %03h status %0d", cycle, stream, b.handle,
+                        pk.slice, pk.sa, pk.status);
     accepted_total++;
     b.accept_cycle = cycle;
     held_count[pk.slice]++;
@@ -880,11 +902,17 @@ module rfe_top_tb;
 
   // Order where requests meet: a packet starts on a port only after the slice's previous packet has started.
   // Reorder indexes are given in the slice's order, so they are compared from the oldest index still in flight.
+  // A slice frees a reorder entry when its release beat leaves the slice, so with releases waiting in the
+  // top's buffers an index can start again before its old release reaches the port. A start is therefore out
+  // of order only when it is also behind the previous start by the shorter way round.
   function automatic void check_start_order(int port, int handle, int slice, int index);
     int base;
+    int forward;
     if (last_started_index[slice] >= 0 && !last_started_released[slice]) begin
       base = next_index[slice] >= 0 ? next_index[slice] : first_started_index[slice];
-      if (((index - base) & 8'hFF) <= ((last_started_index[slice] - base) & 8'hFF)) begin
+      forward = (index - last_started_index[slice]) & 8'hFF;
+      if (((index - base) & 8'hFF) <= ((last_started_index[slice] - base) & 8'hFF)
+          && (forward == 0 || forward >= 128)) begin
         error($sformatf("dispatch %0d handle %0d: slice %0d index %0d starts after index %0d, out of the slice's order",
                         port, handle, slice, index, last_started_index[slice]));
       end else if (last_started_cycle[slice] == cycle) begin
@@ -982,8 +1010,8 @@ module rfe_top_tb;
     index = int'(w[79:72]);
     status = int'(w[56:53]);
     beats_released++;
-    if (trace) $display("[cycle %0d] release %0d handle %0d status %0d slice %0d index %0d", cycle, port, handle,
-                        status, slice, index);
+    if (trace) $display("[cycle %0d] release %0d handle %0d status %0d slice %0d index %0d sa %03h", cycle, port,
+                        handle, status, slice, index, w[67:57]);
     releases_at_port[port]++;
     if (w[71] || w[127:80] != 0) error($sformatf("release %0d handle %0d: reserved bits set", port, handle));
     if (!buffer_of.exists(handle)) begin
@@ -996,6 +1024,7 @@ module rfe_top_tb;
       error($sformatf("release %0d: handle %0d from before the core reset", port, handle));
       return;
     end
+    if (slice >= 0 && slice < 8) last_release_cycle[slice] = cycle;
     if (b.released) error($sformatf("release %0d: handle %0d released twice", port, handle));
     if (!b.released && b.accepted) held_count[pk.slice]--;
     b.released = 1'b1;
@@ -1209,6 +1238,17 @@ module rfe_top_tb;
       if (rel_valid[p] && rel_ready[p] && !(quiet && cycle >= quiet_from)) check_release_beat(p, rel_data[p]);
     end
 
+    // A slice that holds buffers must release one within starve_limit cycles
+    for (int s = 0; s < 8; s++) begin
+      if (starve_limit == 0 || held_count[s] == 0) begin
+        last_release_cycle[s] = cycle;
+      end else if (cycle - last_release_cycle[s] > starve_limit) begin
+        error($sformatf("slice %0d holds %0d buffers and released none in %0d cycles", s, held_count[s],
+                        starve_limit));
+        last_release_cycle[s] = cycle;
+      end
+    end
+
     // Completion credits
     for (int p = 0; p < 2; p++) begin
       if (cpl_credit[p] && rst_n) begin
@@ -1269,6 +1309,7 @@ module rfe_top_tb;
       case (release_mode[p])
         0: rel_ready[p] <= 1'b1;
         1: rel_ready[p] <= 1'b0;
+        3: rel_ready[p] <= $urandom_range(99, 0) < ready_percent;
         default: rel_ready[p] <= $urandom_range(1, 0);
       endcase
     end
@@ -1343,7 +1384,7 @@ module rfe_top_tb;
       preset_high_edges++;
       preset_low_edges = 0;
     end
-    if (apb_pready && !presetn && preset_low_edges > 2) error("apb_pready high while presetn is low");
+    if (apb_pready && !presetn) error("apb_pready high while presetn is low");
     if (apb_pready && presetn && preset_high_edges <= 2) begin
       error($sformatf("apb_pready high %0d pclk cycles after presetn rose", preset_high_edges));
     end
@@ -1689,6 +1730,89 @@ module rfe_top_tb;
     error($sformatf("no held completion for handle %0d", pk.buffers[0].handle));
   endtask
 
+  // Return every held completion at once, alternating the two completion ports in a random order
+  task automatic return_all_held();
+    held.shuffle();
+    foreach (held[i]) begin
+      held[i].due = cycle + 1;
+      completion_queue[i % 2].push_back(held[i]);
+    end
+    held.delete();
+  endtask
+
+  // High half of an ESN inferred from the 32-bit field and T (Anti-replay rules, W = 256)
+  function automatic logic [63:0] infer(logic [63:0] top, logic [31:0] field, bit esn);
+    logic [31:0] high;
+    logic [31:0] bottom;
+    if (!esn) return {32'h0, field};
+    bottom = top[31:0] - 32'd255;
+    if (top[31:0] >= 32'd255) high = field >= bottom ? top[63:32] : top[63:32] + 32'd1;
+    else high = field >= bottom ? top[63:32] - 32'd1 : top[63:32];
+    return {high, field};
+  endfunction
+
+  // Anti-replay rules of a 32-bit or ESN SA, held in the bench: the high-water mark and the numbers received
+  // inside the window. Each packet waits for its release, so the model is exact.
+  task automatic window_model(Sa sa, int stream, int count);
+    logic [63:0] top;
+    logic [63:0] base;
+    logic [63:0] n;
+    logic [63:0] directed [$];
+    logic [63:0] received [$];
+    bit seen [logic [63:0]];
+    int pick;
+    int status;
+    bit pass;
+    Packet pk;
+    top = sa.top;
+    base = top;
+
+    // Advances that clear across bit 127/128 and across bit 255/0 of the circular window
+    directed = '{base + 64'h0FF, base + 64'h1C0, base + 64'h210, base + 64'h1FF, base + 64'h1C0, base + 64'h27F,
+                 base + 64'h281, base + 64'h280, base + 64'h2FF, base + 64'h385, base + 64'h300, base + 64'h47F,
+                 base + 64'h500, base + 64'h590, base + 64'h57F, base + 64'h4FF, base + 64'h680, base + 64'h67F,
+                 base + 64'h7A9, base + 64'h850, base + 64'h8C0, base + 64'h8A9};
+
+    // Then positions drawn at random: receive the number at position p, move T on without passing it, advance
+    // past the position so that the range mask clears it, then the number that the position now stands for
+    // must pass
+    for (int j = 0; j < 8; j++) begin
+      logic [63:0] at;
+      logic [63:0] next;
+      at = base + 64'h900 + 64'(j * 1024) + 64'($urandom_range(255, 0));
+      next = at + 64'($urandom_range(250, 2));
+      directed.push_back(at);
+      directed.push_back(next);
+      directed.push_back(at + 64'd256 + 64'($urandom_range(int'(next - at) - 1, 1)));
+      directed.push_back(at + 64'd256);
+    end
+    for (int i = 0; i < directed.size() + count; i++) begin
+      pick = $urandom_range(99, 0);
+      if (pick < 35) n = top + 64'($urandom_range(300, 1));
+      else if (pick < 40) n = top + 64'($urandom_range(2000, 256));
+      else if (pick < 80) n = top - 64'($urandom_range(300, 0));
+      else if (received.size() > 0) n = received[$urandom_range(received.size() - 1, 0)];
+      else n = top + 64'd1;
+      pass = $urandom_range(99, 0) >= 10;
+      if (i < directed.size()) begin
+        n = directed[i];
+        pass = 1'b1;
+      end
+      n = infer(top, n[31:0], sa.esn);
+      if (n + 64'd256 <= top || (seen.exists(n) && n <= top)) status = REPLAY;
+      else status = pass ? DECRYPTED : INTEGRITY;
+      pk = make_single(stream, sa.tunnel, sa.number, n, status, pass);
+      wait_done(pk, 1000);
+      if (status == DECRYPTED) begin
+        seen[n] = 1'b1;
+        received.push_back(n);
+        if (n > top) top = n;
+      end
+    end
+    sa.top = top;
+    sa.next_n = top + 64'd1;
+  endtask
+
   task automatic start_traffic(input int age_interval = 256);
     power_up();
     program_key(random_key(), age_interval);
@@ -1763,6 +1887,7 @@ module rfe_top_tb;
     longint start_cycle;
     real rate;
     Sa fresh;
+    Sa probe [8];
     watchdog_cycles = 30000;
     start_traffic();
     target_slice = 5;
@@ -1785,6 +1910,19 @@ module rfe_top_tb;
     if (rate < 0.330) error($sformatf("one slice took %0.4f descriptors per cycle, below one per three cycles",
                                       rate));
     if (both_taken_cycles == 0) error("the two streams were never taken in one cycle");
+
+    // An SA install and reads in every slice while both streams keep its input queue full, so that each
+    // command waits the bounded time and meets completions in every round
+    for (int s = 0; s < 8; s++) begin
+      target_slice = s;
+      wait_cycles(90);
+      probe[s] = new_sa(tunnels[s][0], s % 2 == 1, 64'h0000_0002_0000_3000 + 64'(s << 8), 1'b0);
+      if (!probe[s].esn) probe[s].install_top = 64'h3000 + 64'(s << 8);
+      sa_install(probe[s], probe[s].install_top);
+      sa_check(probe[s]);
+      $display("[cycle %0d] SA %03h installed and read during a burst to slice %0d", cycle, probe[s].number, s);
+    end
+    target_slice = 5;
 
     // Fragments of one slice on both streams
     mode = MODE_MIX;
@@ -1821,6 +1959,22 @@ module rfe_top_tb;
     if (releases_at_port[1] != start_beats) error("release accepted on the port held not ready");
     release_mode[0] = 2;
     release_mode[1] = 2;
+    wait_cycles(300);
+
+    // Stream 0 feeds the south row and stream 1 the north row while each port is ready in a quarter of the
+    // cycles, so both slices of every column always have a release waiting. Every slice must keep releasing.
+    row_split = 1'b1;
+    ready_percent = 25;
+    release_mode[0] = 3;
+    release_mode[1] = 3;
+    wait_cycles(200);
+    starve_limit = 500;
+    $display("[cycle %0d] rows split over the streams, ports ready a quarter of the time", cycle);
+    wait_cycles(1500);
+    starve_limit = 0;
+    row_split = 1'b0;
+    release_mode[0] = 2;
+    release_mode[1] = 2;
     stop_and_drain(12000);
     $display("[cycle %0d] %0d fragments released as FRAG_FULL", cycle, frag_full_splits);
     if (frag_full_splits > 0) begin
@@ -1830,11 +1984,87 @@ module rfe_top_tb;
     check_counters();
   endtask
 
+  // Open count datagrams in every slice, which fills the lowest context rows, then complete them while
+  // keeping the slice's fragment entries above the reserve
+  task automatic fill_contexts(int count);
+    Packet fill [8][$];
+    int oldest [8];
+    int sent [8];
+    int frag_id [8];
+    Tunnel t;
+    Sa sa;
+    Packet pk;
+    Buffer b;
+    logic [63:0] n;
+    for (int s = 0; s < 8; s++) begin
+      oldest[s] = 0;
+      sent[s] = 0;
+      frag_id[s] = 0;
+    end
+    for (int k = 0; k < count; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        t = tunnels[s][0];
+        sa = t.sas[0];
+        frag_id[s]++;
+        if (context_tag(t.index, 32'(frag_id[s])) == reserved_tag[s]) frag_id[s]++;
+        n = take_number(sa);
+        pk = new_packet(s, sa.number, sa.number, DECRYPTED, 1'b1);
+        pk.sa_ref = sa;
+        pk.gen = sa.gen;
+        pk.esn = n;
+        pk.check_esn = 1'b1;
+        b = add_buffer(pk, s / 4, 16, 1'b1, 1'b1, 0, t, 32'(frag_id[s]), sa.number, n[31:0]);
+        fill[s].push_back(pk);
+      end
+    end
+    while (stream_queue[0].size() > 0 || stream_queue[1].size() > 0) @(posedge clk);
+    $display("[cycle %0d] %0d datagrams open in every slice", cycle, count);
+    for (int k = 0; k < count; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        while (oldest[s] < sent[s] && fill[s][oldest[s]].done) oldest[s]++;
+        while (sent[s] - oldest[s] >= 6) begin
+          @(posedge clk);
+          while (oldest[s] < sent[s] && fill[s][oldest[s]].done) oldest[s]++;
+        end
+        pk = fill[s][k];
+        b = add_buffer(pk, s / 4, 40, 1'b1, 1'b0, 2, tunnels[s][0], pk.buffers[0].data[87:56], 0, 0);
+        sent[s]++;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      foreach (fill[s][i]) wait_done(fill[s][i], 3000);
+    end
+    $display("[cycle %0d] the %0d datagrams of every slice completed", cycle, count);
+  endtask
+
+  // The datagram of a context opened in row 0 just after a reset is visited in the first ageing step and again
+  // 256 steps later. Its TIMEOUT must come between one sweep after its fragment and the 257th step.
+  task automatic wait_timeout(Packet pk, longint sweep_end, int interval);
+    longint deadline;
+    deadline = sweep_end + 257 * interval + 200;
+    while (!pk.done) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("handle %0d of slice %0d not timed out %0d cycles after the sweep end (257 steps of %0d)",
+                        pk.buffers[0].handle, pk.slice, cycle - sweep_end, interval));
+        return;
+      end
+    end
+    if (cycle - pk.accept_cycle < 256 * interval) begin
+      error($sformatf("handle %0d timed out %0d cycles after its fragment, less than one sweep",
+                      pk.buffers[0].handle, cycle - pk.accept_cycle));
+    end
+  endtask
+
   task automatic run_core_reset();
     Packet first [2];
+    Packet orphan [8];
     Tunnel t;
-    watchdog_cycles = 30000;
-    start_traffic();
+    longint sweep_end;
+    watchdog_cycles = 60000;
+
+    // AGE_INTERVAL 64 gives a sweep of 16,384 cycles, within the run
+    start_traffic(64);
     mode = MODE_MIX;
     wait_cycles(400);
     mode = MODE_OFF;
@@ -1846,11 +2076,20 @@ module rfe_top_tb;
       t = pick_tunnel(s * 3);
       first[s] = make_single(s, t, t.sas[0].number, 64'h100, NO_SA, 1'b1);
     end
+
+    // Then a lone fragment for every slice, the first after the reset, which opens context row 0
+    for (int s = 0; s < 8; s++) begin
+      t = tunnels[s][2];
+      reserved_tag[s] = context_tag(t.index, 32'h0000_0F00);
+      orphan[s] = new_packet(s, 0, 0, TIMEOUT, 1'b1);
+      void'(add_buffer(orphan[s], s / 4, 800, 1'b1, 1'b0, 100, t, 32'h0000_0F00, 0, 0));
+    end
     wait_cycles(12);
     core_reset_end();
     @(posedge clk);
     stale_inject = 1'b0;
     wait_sweep();
+    sweep_end = ready_first[0] > ready_first[1] ? ready_first[0] : ready_first[1];
     for (int s = 0; s < 2; s++) begin
       if (first[s].accept_cycle != ready_first[s]) begin
         error($sformatf("descriptor on stream %0d taken at cycle %0d, ready first high at %0d", s,
@@ -1859,10 +2098,18 @@ module rfe_top_tb;
     end
     for (int s = 0; s < 2; s++) wait_done(first[s], 500);
 
-    // Firmware installs its SAs again, and traffic resumes
+    // Firmware installs its SAs again, then 209 datagrams open at once in every slice, so that a context
+    // opens while rows 0 to 207 are all live
     install_all();
+    fill_contexts(209);
+
+    // Traffic resumes
     mode = MODE_MIX;
     wait_cycles(800);
+    mode = MODE_OFF;
+    foreach (orphan[s]) wait_timeout(orphan[s], sweep_end, 64);
+    $display("[cycle %0d] lone fragments of every slice timed out in the ageing step after the first sweep", cycle);
+    for (int s = 0; s < 8; s++) reserved_tag[s] = -1;
     stop_and_drain(4000);
     check_counters();
   endtask
@@ -1923,6 +2170,28 @@ module rfe_top_tb;
     // Firmware writes its settings again
     program_key(hash_key, 64);
     wait_cycles(300);
+
+    // Assert presetn between two pclk edges in the cycle in which a write completes: pready must fall with it
+    fork
+      apb_access(1'b1, ADDR_DSP_CREDITS, 32'd9, 1'b0, data, slverr, aborted);
+      begin
+        while (!apb_pready) #0.25;
+        #1.0;
+        presetn = 1'b0;
+        #0.2;
+        if (apb_pready) error("apb_pready still high after presetn was asserted");
+        $display("[cycle %0d] presetn asserted while apb_pready was high", cycle);
+      end
+    join
+    repeat (4) @(posedge pclk);
+    #0.1;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_DSP_CREDITS, 32'h0, 1'b1, data, slverr, aborted);
+    if (data[7:0] != 8'd16 || slverr) error($sformatf("first access after the second APB reset read %08h", data));
+    apb_expect(ADDR_HASH_KEY0, 32'h0, 32'hFFFF_FFFF, "HASH_KEY0");
+    apb_expect(ADDR_AGE_INTERVAL, 32'h100, 32'h0000_FFFF, "AGE_INTERVAL");
+    program_key(hash_key, 64);
+    wait_cycles(200);
     stop_and_drain(4000);
     check_counters();
     for (int s = 0; s < 8; s += 3) sa_check(tunnels[s][0].sas[0]);
@@ -2094,12 +2363,14 @@ module rfe_top_tb;
     Packet pk;
     Packet overlap;
     Packet lonely;
-    Packet home_part;
     Packet big;
     Packet full;
     Packet singles [$];
     Packet refused [$];
     Packet behind [$];
+    Packet pending [$];
+    Packet first_pass [$];
+    Packet long_one;
     int cuts [$];
     int order [$];
     logic [31:0] frag_id;
@@ -2143,54 +2414,88 @@ module rfe_top_tb;
     for (int i = 1; i < 30; i++) cuts.push_back(1232 * i);
     for (int i = 0; i < 30; i++) order.push_back(i);
     order.shuffle();
-    pk = make_datagram(1, t, sa, take_number(sa), INTEGRITY, 1'b0, 1232 * 29 + 8, cuts, order);
+    long_one = make_datagram(1, t, sa, take_number(sa), INTEGRITY, 1'b0, 1232 * 29 + 8, cuts, order);
 
-    // A fragment whose first piece belongs to another slice's SA
-    t = tunnels[4][0];
-    frag_id = 32'(t.next_frag_id);
-    t.next_frag_id++;
-    if (!t.ipv6) frag_id[31:16] = 16'h0;
-    home_part = new_packet(4, 0, 0, TIMEOUT, 1'b1);
-    b = add_buffer(home_part, 0, 800, 1'b1, 1'b0, 100, t, frag_id, 0, 0);
-    lonely = new_packet(4, tunnels[2][0].sas[0].number, tunnels[2][0].sas[0].number, HOME, 1'b1);
-    b = add_buffer(lonely, 0, 800, 1'b1, 1'b1, 0, t, frag_id, tunnels[2][0].sas[0].number, 32'h1234);
+    // In every slice, a first fragment of another slice's SA gives HOME, and the rest of its datagram TIMEOUT
+    // with sa 0. Each slice's cases use one tunnel and their own IDs, so their tags differ.
+    for (int s = 0; s < 8; s++) begin
+      t = tunnels[s][0];
+      frag_id = 32'h0000_0200;
+      pk = new_packet(s, 0, 0, TIMEOUT, 1'b1);
+      b = add_buffer(pk, s % 2, 800, 1'b1, 1'b0, 100, t, frag_id, 0, 0);
+      pending.push_back(pk);
+      sa = tunnels[(s + 2) % 8][0].sas[0];
+      pk = new_packet(s, sa.number, sa.number, HOME, 1'b1);
+      b = add_buffer(pk, s % 2, 800, 1'b1, 1'b1, 0, t, frag_id, sa.number, 32'h1234);
+      pending.push_back(pk);
+    end
     wait_done(big, 3000);
-    wait_done(pk, 3000);
-    wait_done(lonely, 1000);
-    $display("[cycle %0d] 45- and 30-fragment datagrams and a foreign first fragment released", cycle);
+    wait_done(long_one, 3000);
+    $display("[cycle %0d] 45- and 30-fragment datagrams released", cycle);
 
-    // A duplicate takes the place of a missing piece: A, A, C, then B alone
-    t = tunnels[3][0];
-    sa = t.sas[0];
-    frag_id = t.ipv6 ? 32'(t.next_frag_id) : {16'h0, 16'(t.next_frag_id)};
-    t.next_frag_id++;
-    overlap = new_packet(3, sa.number, sa.number, OVERLAP, 1'b1);
-    b = add_buffer(overlap, 0, 1000, 1'b1, 1'b1, 0, t, frag_id, sa.number, 32'(take_number(sa)));
-    b = add_buffer(overlap, 0, 1000, 1'b1, 1'b1, 0, t, frag_id, sa.number, b.seq_field);
-    b = add_buffer(overlap, 0, 1000, 1'b1, 1'b0, 250, t, frag_id, 0, 0);
-    wait_done(overlap, 1000);
-    lonely = new_packet(3, 0, 0, TIMEOUT, 1'b1);
-    b = add_buffer(lonely, 0, 1000, 1'b1, 1'b1, 125, t, frag_id, 0, 0);
+    // A duplicate takes the place of a missing piece: A, A, C gives OVERLAP, then B alone TIMEOUT
+    for (int s = 0; s < 8; s++) begin
+      t = tunnels[s][0];
+      sa = t.sas[0];
+      frag_id = 32'h0000_0201;
+      overlap = new_packet(s, sa.number, sa.number, OVERLAP, 1'b1);
+      b = add_buffer(overlap, s % 2, 1000, 1'b1, 1'b1, 0, t, frag_id, sa.number, 32'(take_number(sa)));
+      b = add_buffer(overlap, s % 2, 1000, 1'b1, 1'b1, 0, t, frag_id, sa.number, b.seq_field);
+      b = add_buffer(overlap, s % 2, 1000, 1'b1, 1'b0, 250, t, frag_id, 0, 0);
+      first_pass.push_back(overlap);
+    end
+    foreach (first_pass[i]) wait_done(first_pass[i], 1000);
+    first_pass.delete();
+    for (int s = 0; s < 8; s++) begin
+      lonely = new_packet(s, 0, 0, TIMEOUT, 1'b1);
+      b = add_buffer(lonely, s % 2, 1000, 1'b1, 1'b1, 125, tunnels[s][0], 32'h0000_0201, 0, 0);
+      pending.push_back(lonely);
+    end
 
     // Partial overlap, and a piece past the known end
-    t = tunnels[5][0];
-    sa = t.sas[0];
-    frag_id = t.ipv6 ? 32'(t.next_frag_id) : {16'h0, 16'(t.next_frag_id)};
-    t.next_frag_id++;
-    overlap = new_packet(5, sa.number, sa.number, OVERLAP, 1'b1);
-    b = add_buffer(overlap, 1, 1008, 1'b1, 1'b1, 0, t, frag_id, sa.number, 32'(take_number(sa)));
-    b = add_buffer(overlap, 1, 1000, 1'b1, 1'b0, 125, t, frag_id, 0, 0);
-    wait_done(overlap, 1000);
-    frag_id = t.ipv6 ? 32'(t.next_frag_id) : {16'h0, 16'(t.next_frag_id)};
-    t.next_frag_id++;
-    overlap = new_packet(5, sa.number, sa.number, OVERLAP, 1'b1);
-    b = add_buffer(overlap, 1, 8, 1'b1, 1'b1, 0, t, frag_id, sa.number, 32'(take_number(sa)));
-    b = add_buffer(overlap, 1, 100, 1'b1, 1'b0, 250, t, frag_id, 0, 0);
-    b = add_buffer(overlap, 1, 80, 1'b1, 1'b1, 260, t, frag_id, 0, 0);
-    wait_done(overlap, 1000);
-    wait_done(lonely, 2000);
-    wait_done(home_part, 2000);
-    $display("[cycle %0d] overlap and timeout cases released", cycle);
+    for (int s = 0; s < 8; s++) begin
+      t = tunnels[s][0];
+      sa = t.sas[0];
+      overlap = new_packet(s, sa.number, sa.number, OVERLAP, 1'b1);
+      b = add_buffer(overlap, 1 - s % 2, 1008, 1'b1, 1'b1, 0, t, 32'h0000_0202, sa.number, 32'(take_number(sa)));
+      b = add_buffer(overlap, 1 - s % 2, 1000, 1'b1, 1'b0, 125, t, 32'h0000_0202, 0, 0);
+      first_pass.push_back(overlap);
+      overlap = new_packet(s, sa.number, sa.number, OVERLAP, 1'b1);
+      b = add_buffer(overlap, 1 - s % 2, 8, 1'b1, 1'b1, 0, t, 32'h0000_0203, sa.number, 32'(take_number(sa)));
+      b = add_buffer(overlap, 1 - s % 2, 100, 1'b1, 1'b0, 250, t, 32'h0000_0203, 0, 0);
+      b = add_buffer(overlap, 1 - s % 2, 80, 1'b1, 1'b1, 260, t, 32'h0000_0203, 0, 0);
+      first_pass.push_back(overlap);
+    end
+    foreach (first_pass[i]) wait_done(first_pass[i], 1000);
+    first_pass.delete();
+
+    // A tag clash: the first fragment of another key with the tag of an open datagram gives CTX_FULL, and the
+    // open datagram then completes
+    for (int s = 0; s < 8; s++) begin
+      logic [63:0] n;
+      t = tunnels[s][0];
+      sa = t.sas[0];
+      frag_id = 32'h0000_0204;
+      if (context_tag(t.index, frag_id) != context_tag(t.index, frag_id ^ 32'h0000_1001)) begin
+        error("bench tag function: the clash keys differ in tag");
+      end
+      n = take_number(sa);
+      pk = new_packet(s, sa.number, sa.number, DECRYPTED, 1'b1);
+      pk.sa_ref = sa;
+      pk.gen = sa.gen;
+      pk.esn = n;
+      pk.check_esn = 1'b1;
+      b = add_buffer(pk, s % 2, 1000, 1'b1, 1'b1, 0, t, frag_id, sa.number, n[31:0]);
+      first_pass.push_back(pk);
+      overlap = new_packet(s, sa.number, sa.number, CTX_FULL, 1'b1);
+      b = add_buffer(overlap, s % 2, 1000, 1'b1, 1'b1, 0, t, frag_id ^ 32'h0000_1001, sa.number, 32'h5555);
+      first_pass.push_back(overlap);
+      b = add_buffer(pk, s % 2, 500, 1'b1, 1'b0, 125, t, frag_id, 0, 0);
+    end
+    foreach (first_pass[i]) wait_done(first_pass[i], 1000);
+    first_pass.delete();
+    foreach (pending[i]) wait_done(pending[i], 2000);
+    $display("[cycle %0d] HOME, OVERLAP, TIMEOUT and CTX_FULL released in every slice", cycle);
 
     // Fill slice 7's fragment entries with one datagram that never completes. With the slice idle, the first
     // 224 fragments are admitted and the other 32, and one more, find only the 32 kept-back entries and are
@@ -2256,6 +2561,8 @@ module rfe_top_tb;
     Packet second;
     Packet pk;
     Packet flight [$];
+    Sa model_sa [8];
+    int models_left;
     watchdog_cycles = 40000;
     power_up();
     program_key(random_key(), 256);
@@ -2350,6 +2657,41 @@ module rfe_top_tb;
     u.top = 64'h0000_0005_FFFF_FF70;
     sa_check(u);
     $display("[cycle %0d] window edges and ESN inference done", cycle);
+
+    // The window rules in every slice against the bench's model, 32-bit SAs in even slices and ESN SAs across
+    // 2^32 in odd ones
+    for (int s = 0; s < 8; s++) begin
+      model_sa[s] = new_sa(tunnels[s][0], s % 2 == 1,
+                           s % 2 == 1 ? {32'h3, 32'hFFFF_FF00} : 64'h1000_0000 + 64'(s) * 64'h1_0000, 1'b0);
+      sa_install(model_sa[s], model_sa[s].install_top);
+    end
+    models_left = 8;
+    for (int s = 0; s < 8; s++) begin
+      fork
+        automatic int slice = s;
+        begin
+          window_model(model_sa[slice], slice % 2, 40);
+          models_left--;
+        end
+      join_none
+    end
+    while (models_left > 0) @(posedge clk);
+    for (int s = 0; s < 8; s++) sa_check(model_sa[s]);
+    $display("[cycle %0d] window model sequences done in every slice", cycle);
+
+    // Sixteen completions of one slice held, then returned back to back on both ports, which fills the
+    // completion queues of the ports to their depth
+    flight.delete();
+    for (int i = 1; i <= 16; i++) begin
+      pk = make_single(i % 2, model_sa[1].tunnel, model_sa[1].number, model_sa[1].top + 64'(i), DECRYPTED, 1'b1);
+      pk.hold = 1'b1;
+      flight.push_back(pk);
+    end
+    wait_held(16, 1000);
+    return_all_held();
+    foreach (flight[i]) wait_done(flight[i], 1000);
+    sa_check(model_sa[1]);
+    $display("[cycle %0d] sixteen completions returned back to back", cycle);
 
     // No SA, and an SA of another slice
     t = tunnels[0][0];
@@ -2576,6 +2918,8 @@ module rfe_top_tb;
       dispatch_order[s].delete();
       rel_group[s] = null;
       open_datagram[s] = null;
+      reserved_tag[s] = -1;
+      last_release_cycle[s] = 0;
     end
     ready_first[0] = -1;
     ready_first[1] = -1;
