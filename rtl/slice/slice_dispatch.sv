@@ -292,35 +292,38 @@ module slice_dispatch #(
     end
   end
 
+  // Select the beat's fields by the walk flag, which is settled early, and
+  // leave the late emit decision on the register's enable alone
   always_ff @(posedge clk) begin
-    if (emit_single) begin
+    if (emit) begin
       dsp_data <= '0;
-      dsp_data[21:0]    <= job_handle;
-      dsp_data[37:22]   <= job_length;
-      dsp_data[50:38]   <= 13'd0;
-      dsp_data[51]      <= 1'b1;
-      dsp_data[52]      <= 1'b1;
-      dsp_data[53]      <= job_ipv6;
-      dsp_data[54]      <= job_udp;
-      dsp_data[55]      <= 1'b0;
-      dsp_data[66:56]   <= job_sa;
-      dsp_data[69:68]   <= job_generation;
-      dsp_data[82:72]   <= {slice_id, reorder_tail};
-      dsp_data[191:128] <= {job_high, job_sequence};
-    end else if (emit_walk) begin
-      dsp_data <= '0;
-      dsp_data[21:0]    <= walk_data[21:0];
-      dsp_data[37:22]   <= walk_data[37:22];
-      dsp_data[50:38]   <= walk_data[50:38];
-      dsp_data[51]      <= walk_first;
-      dsp_data[52]      <= walk_data[59];
-      dsp_data[53]      <= walk_data[60];
-      dsp_data[54]      <= walk_data[61];
-      dsp_data[55]      <= 1'b1;
-      dsp_data[66:56]   <= list_sa;
-      dsp_data[69:68]   <= list_generation;
-      dsp_data[82:72]   <= {slice_id, list_index};
-      dsp_data[191:128] <= list_number;
+      if (walking) begin
+        dsp_data[21:0]    <= walk_data[21:0];
+        dsp_data[37:22]   <= walk_data[37:22];
+        dsp_data[50:38]   <= walk_data[50:38];
+        dsp_data[51]      <= walk_first;
+        dsp_data[52]      <= walk_data[59];
+        dsp_data[53]      <= walk_data[60];
+        dsp_data[54]      <= walk_data[61];
+        dsp_data[55]      <= 1'b1;
+        dsp_data[66:56]   <= list_sa;
+        dsp_data[69:68]   <= list_generation;
+        dsp_data[82:72]   <= {slice_id, list_index};
+        dsp_data[191:128] <= list_number;
+      end else begin
+        dsp_data[21:0]    <= job_handle;
+        dsp_data[37:22]   <= job_length;
+        dsp_data[50:38]   <= 13'd0;
+        dsp_data[51]      <= 1'b1;
+        dsp_data[52]      <= 1'b1;
+        dsp_data[53]      <= job_ipv6;
+        dsp_data[54]      <= job_udp;
+        dsp_data[55]      <= 1'b0;
+        dsp_data[66:56]   <= job_sa;
+        dsp_data[69:68]   <= job_generation;
+        dsp_data[82:72]   <= {slice_id, reorder_tail};
+        dsp_data[191:128] <= {job_high, job_sequence};
+      end
     end
   end
 

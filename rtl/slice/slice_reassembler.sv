@@ -133,7 +133,9 @@ module slice_reassembler #(
   logic [16:0]           sum_next;
   logic [15:0]           length_next;
   logic                  length_known;
+  logic [15:0]           signature_sum;
   logic [15:0]           signature_next;
+  logic                  signature_zero;
   logic                  first_next;
   logic [7:0]            sa_row_next;
   logic [31:0]           sequence_next;
@@ -249,9 +251,20 @@ module slice_reassembler #(
     end
   end
 
+  // Register the row that the decision starts from: the row read, the row
+  // that the previous decision wrote, or an empty row for a miss
   always_ff @(posedge clk) begin
-    if (cycle2 && ((op_fragment && hit) || op_age)) begin
-      context_data <= context_rdata;
+    if (cycle2) begin
+      live         <= (hit && !cancel) || forward;
+      row          <= forward ? previous_row : hit_row;
+      base_first   <= ((hit && !cancel) || forward) && row_first[forward ? previous_row : hit_row];
+      if (op_age || (hit && !cancel)) begin
+        context_data <= context_rdata;
+      end else if (forward) begin
+        context_data <= previous_data;
+      end else begin
+        context_data <= '0;
+      end
     end
   end
 
@@ -269,10 +282,7 @@ module slice_reassembler #(
 
   // Decide the fragment
   assign key            = {op_tunnel, op_frag_id[31:12]};
-  assign live           = (hit && !cancel) || forward;
-  assign row            = forward ? previous_row : hit_row;
-  assign base           = live ? (forward ? previous_data : context_data) : 128'd0;
-  assign base_first     = live && row_first[row];
+  assign base           = context_data;
   assign first_fragment = op_offset == 13'd0;
   assign home_bad       = first_fragment && op_sa[10:8] != slice_id;
   assign clash          = live && base[31:0] != key;
@@ -284,7 +294,10 @@ module slice_reassembler #(
   assign sum_next       = {1'b0, base[47:32]} + {1'b0, op_length};
   assign length_next    = op_more ? base[63:48] : op_end[15:0];
   assign length_known   = length_next != 16'd0;
-  assign signature_next = op_more ? base[79:64] + start_hash - end_hash : base[79:64] + start_hash;
+  assign signature_sum  = base[79:64] + start_hash;
+  assign signature_next = op_more ? signature_sum - end_hash : signature_sum;
+  // Test the new signature for zero without its last subtraction, which is off the decision's path
+  assign signature_zero = signature_sum == (op_more ? end_hash : 16'd0);
   assign first_next     = base_first || first_fragment;
   assign sa_row_next    = base_first ? base[95:88] : op_sa[7:0];
   assign sequence_next  = base_first ? base[127:96] : op_sequence;
@@ -300,7 +313,7 @@ module slice_reassembler #(
     if (length_known && (sum_next[15:0] > length_next || op_end[15:0] > length_next)) begin
       overlap = 1'b1;
     end
-    if (length_known && sum_next[15:0] == length_next && (signature_next != 16'd0 || !first_next)) begin
+    if (length_known && sum_next[15:0] == length_next && (!signature_zero || !first_next)) begin
       overlap = 1'b1;
     end
   end

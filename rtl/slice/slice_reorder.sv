@@ -61,6 +61,9 @@ module slice_reorder (
   // Entry flags
   logic [255:0] done;
   logic [1:0]   update_code [256];
+  logic         outcome_valid;
+  logic [7:0]   outcome_index;
+  logic [1:0]   outcome_code;
 
   // Allocation register
   logic         alloc_write;
@@ -157,13 +160,15 @@ module slice_reorder (
     end
   end
 
-  // Mark entries done: drops at allocation, dispatched packets at their update
+  // Mark entries done: drops in the cycle after their allocation, dispatched
+  // packets at their update. A head read comes only in cycle 0, so a drop
+  // marked in cycle 1 is seen by the same head read as before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
     end else begin
-      if (alloc_valid && !alloc_entry[62]) begin
-        done[tail_pointer[7:0]] <= 1'b1;
+      if (cycle1 && alloc_write && !alloc_data[62]) begin
+        done[alloc_index] <= 1'b1;
       end
       if (update_done) begin
         done[update_done_index] <= 1'b1;
@@ -174,9 +179,23 @@ module slice_reorder (
     end
   end
 
+  // Write the update outcome a cycle late; its status is read in the cycle
+  // after the head read that follows the update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_valid <= 1'b0;
+    end else begin
+      outcome_valid <= update_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (update_done) begin
-      update_code[update_done_index] <= update_status;
+      outcome_index <= update_done_index;
+      outcome_code  <= update_status;
+    end
+    if (outcome_valid) begin
+      update_code[outcome_index] <= outcome_code;
     end
   end
 

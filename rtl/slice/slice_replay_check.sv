@@ -102,6 +102,7 @@ module slice_replay_check #(
   logic [31:0]            top_low;
   logic [27:0]            top_high;
   logic                   top_esn;
+  logic [33:0]            sequence_reach;
   logic [33:0]            test_distance;
   logic                   distance_negative;
   logic                   distance_wrapped;
@@ -300,12 +301,19 @@ module slice_replay_check #(
     end
   end
 
+  // Add W - 1 to the sequence number while the test reads its row
+  always_ff @(posedge clk) begin
+    if (cycle1 && test_request) begin
+      sequence_reach <= {2'b00, test_sequence} + 34'(WINDOW_BITS - 1);
+    end
+  end
+
   // Infer the high half and test the window
   assign top_low  = test_row_data[31:0];
   assign top_high = test_row_data[59:32];
   assign top_esn  = test_row_data[60];
 
-  assign test_distance     = {2'b00, test_sequence} + 34'(WINDOW_BITS - 1) - {2'b00, top_low};
+  assign test_distance     = sequence_reach - {2'b00, top_low};
   assign distance_negative = test_distance[33];
   assign distance_wrapped  = !test_distance[33] && test_distance[32];
   assign top_low_small     = top_low < 32'(WINDOW_BITS - 1);
