@@ -14,16 +14,16 @@ module rfe_apb_regs (
   input  logic                 clk,
   input  logic                 rst_n,
   output logic [97:0]          hash_key,
-  output logic [15:0]          age_interval,
+  output logic [1:0][15:0]     row_age_interval,
   output logic [7:0]           dsp_credits,
   output logic                 core_ready,
   output logic [7:0]           slice_ready,
   input  logic [7:0]           slice_sts_ready,
   input  logic [7:0][10:0]     slice_sts_event,
   output logic [7:0]           slice_sa_req,
-  output logic                 sa_write,
-  output logic [7:0]           sa_row,
-  output logic [63:0]          sa_wdata,
+  output logic [1:0]           row_sa_write,
+  output logic [1:0][7:0]      row_sa_row,
+  output logic [1:0][63:0]     row_sa_wdata,
   input  logic [7:0]           slice_sa_ack,
   input  logic [7:0][63:0]     slice_sa_rdata
 );
@@ -41,6 +41,7 @@ module rfe_apb_regs (
   typedef enum logic [2:0] {
     CORE_IDLE,
     CORE_COUNT,
+    CORE_TOTAL,
     CORE_ISSUE,
     CORE_WAIT,
     CORE_ACK
@@ -81,16 +82,32 @@ module rfe_apb_regs (
   logic                   reload;
   logic                   settings_valid;
   logic                   slices_done;
+  logic [1:0]             row_ready;
   logic [63:0]            response;
+  logic [15:0]            age_interval;
   logic [2:0]             sa_target;
+  logic                   sa_write;
+  logic [7:0]             sa_row;
+  logic [63:0]            sa_wdata;
+  logic [7:0]             sa_request;
   logic [3:0]             count_select;
+  logic [1:0]             count_carry;
   logic [7:0]             sa_ack_in;
   logic [7:0][63:0]       sa_rdata_in;
+  logic [1:0]             row_ack;
+  logic [1:0][63:0]       row_rdata_next;
+  logic [1:0][63:0]       row_rdata;
   logic [7:0][EVENTS-1:0] event_in;
+  logic [1:0][EVENTS-1:0][2:0] row_total;
+  logic [1:0][EVENTS-1:0][2:0] row_events;
   logic [EVENTS-1:0][3:0] event_total;
   logic [EVENTS-1:0][3:0] event_sum;
-  logic [EVENTS-1:0][31:0] counter;
-  logic [31:0]            counter_value;
+  logic [EVENTS-1:0][7:0] counter_low;
+  logic [EVENTS-1:0]      low_carry;
+  logic [EVENTS-1:0][7:0] counter_middle;
+  logic [EVENTS-1:0]      middle_carry;
+  logic [EVENTS-1:0][15:0] counter_high;
+  logic [33:0]            count_value;
 
   // Synchronizers of the handshake
   rfe_sync2 u_req_settings_sync (
@@ -280,17 +297,24 @@ module rfe_apb_regs (
     end
   end
 
-  // Slice status pins
+  // Capture the slice status pins beside each slice, then gather them per
+  // row, so that no path crosses the die with logic on it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_ready <= 8'h00;
+      row_ready <= 2'b00;
       slices_done <= 1'b0;
       core_ready <= 1'b0;
       event_in <= '0;
       sa_ack_in <= 8'h00;
+      row_ack <= 2'b00;
     end else begin
       slice_ready <= slice_sts_ready;
-      slices_done <= &slice_ready;
+      for (int r = 0; r < 2; r++) begin
+        row_ready[r] <= &slice_ready[4 * r +: 4];
+        row_ack[r] <= |sa_ack_in[4 * r +: 4];
+      end
+      slices_done <= &row_ready;
       core_ready <= slices_done && settings_valid;
       event_in <= slice_sts_event;
       sa_ack_in <= slice_sa_ack;
@@ -305,33 +329,64 @@ module rfe_apb_regs (
     end
   end
 
-  // Count released packets by status, summed over the slices
+  // Take the acknowledged row read of each slice row; only the addressed
+  // slice answers
   always_comb begin
-    for (int n = 0; n < EVENTS; n++) begin
-      event_total[n] = 4'h0;
-      for (int s = 0; s < 8; s++) begin
-        event_total[n] = event_total[n] + 4'(event_in[s][n]);
+    for (int r = 0; r < 2; r++) begin
+      row_rdata_next[r] = 64'h0;
+      for (int c = 0; c < 4; c++) begin
+        if (sa_ack_in[4 * r + c]) begin
+          row_rdata_next[r] = row_rdata_next[r] | sa_rdata_in[4 * r + c];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    row_rdata <= row_rdata_next;
+  end
+
+  // Sum the released packets by status, per row and then over the rows
+  always_comb begin
+    for (int n = 0; n < EVENTS; n++) begin
+      for (int r = 0; r < 2; r++) begin
+        row_total[r][n] = 3'h0;
+        for (int c = 0; c < 4; c++) begin
+          row_total[r][n] = row_total[r][n] + 3'(event_in[4 * r + c][n]);
+        end
+      end
+      event_total[n] = 4'(row_events[0][n]) + 4'(row_events[1][n]);
+    end
+  end
+
+  // Count in three parts, each carrying into the next a cycle later, so
+  // that no add longer than 16 bits runs in one cycle. A read adds the
+  // pending carries.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      row_events <= '0;
       event_sum <= '0;
-      counter <= '0;
+      counter_low <= '0;
+      low_carry <= '0;
+      counter_middle <= '0;
+      middle_carry <= '0;
+      counter_high <= '0;
     end else begin
+      row_events <= row_total;
+      event_sum <= event_total;
       for (int n = 0; n < EVENTS; n++) begin
-        event_sum[n] <= event_total[n];
-        counter[n] <= counter[n] + 32'(event_sum[n]);
+        {low_carry[n], counter_low[n]} <= 9'(counter_low[n]) + 9'(event_sum[n]);
+        {middle_carry[n], counter_middle[n]} <= 9'(counter_middle[n]) + 9'(low_carry[n]);
+        counter_high[n] <= counter_high[n] + 16'(middle_carry[n]);
       end
     end
   end
 
   always_comb begin
-    counter_value = 32'h0;
+    count_value = 34'h0;
     for (int n = 0; n < EVENTS; n++) begin
       if (count_select == 4'(n)) begin
-        counter_value = counter[n];
+        count_value = {middle_carry[n], low_carry[n], counter_high[n], counter_middle[n], counter_low[n]};
       end
     end
   end
@@ -358,12 +413,13 @@ module rfe_apb_regs (
       response <= 64'h0;
       sa_target <= 3'h0;
       count_select <= 4'h0;
-      slice_sa_req <= 8'h00;
+      count_carry <= 2'b00;
+      sa_request <= 8'h00;
       sa_write <= 1'b0;
       sa_row <= 8'h00;
       sa_wdata <= 64'h0;
     end else begin
-      slice_sa_req <= 8'h00;
+      sa_request <= 8'h00;
       case (core_state)
         CORE_IDLE: begin
           if (req_settings_sync) begin
@@ -385,8 +441,15 @@ module rfe_apb_regs (
           end
         end
 
+        // Read a counter over two cycles: select, then add the pending carries
         CORE_COUNT: begin
-          response <= {32'h0, counter_value};
+          response <= {32'h0, count_value[31:0]};
+          count_carry <= count_value[33:32];
+          core_state <= CORE_TOTAL;
+        end
+
+        CORE_TOTAL: begin
+          response[31:8] <= response[31:8] + {15'h0, count_carry[1], 7'h0, count_carry[0]};
           ack <= 1'b1;
           core_state <= CORE_ACK;
         end
@@ -395,14 +458,14 @@ module rfe_apb_regs (
         // because the settings may still be queued behind this command
         CORE_ISSUE: begin
           if (slices_done) begin
-            slice_sa_req <= 8'h01 << sa_target;
+            sa_request <= 8'h01 << sa_target;
             core_state <= CORE_WAIT;
           end
         end
 
         CORE_WAIT: begin
-          if (sa_ack_in[sa_target]) begin
-            response <= sa_rdata_in[sa_target];
+          if (row_ack[sa_target[2]]) begin
+            response <= row_rdata[sa_target[2]];
             ack <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -415,6 +478,33 @@ module rfe_apb_regs (
           end
         end
       endcase
+    end
+  end
+
+  // Repeat the SA command and the ageing interval beside each slice row.
+  // The fields are set a cycle before the request, so they are steady at
+  // the slice when it arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_sa_req <= 8'h00;
+    end else begin
+      slice_sa_req <= sa_request;
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_age_interval[r] <= 16'h0100;
+      end else begin
+        row_age_interval[r] <= age_interval;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row_sa_write[r] <= sa_write;
+      row_sa_row[r] <= sa_row;
+      row_sa_wdata[r] <= sa_wdata;
     end
   end
 

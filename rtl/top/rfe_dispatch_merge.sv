@@ -3,6 +3,7 @@
 module rfe_dispatch_merge (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [7:0]            slice_rst_n,
   input  logic                  core_ready,
   input  logic [7:0]            credit_limit,
   input  logic [7:0]            slice_ready,
@@ -20,6 +21,8 @@ module rfe_dispatch_merge (
   localparam int FIRST = 51;
   localparam int LAST = 52;
 
+  logic [7:0]                 pin_valid;
+  logic [7:0][BEAT-1:0]       pin_data;
   logic [7:0]                 buffer_valid;
   logic [7:0][BEAT-1:0]       buffer_data;
   logic [7:0]                 buffer_pop;
@@ -50,15 +53,30 @@ module rfe_dispatch_merge (
   logic [1:0][7:0]            engine_next;
   logic [1:0]                 engine_ok;
 
-  // Slice buffers of two beats, written from the slice pins
   for (genvar s = 0; s < 8; s++) begin : g_slice
+    // Repeat each slice's beats in a register beside its pins. It takes
+    // every cycle, so the wire along the row to the merge has a whole cycle
+    // and the buffer's enable stays at the merge.
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[s]) begin
+        pin_valid[s] <= 1'b0;
+      end else begin
+        pin_valid[s] <= slice_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pin_data[s] <= {slice_data[s][191:128], slice_data[s][82:72], slice_data[s][69:68], slice_data[s][66:0]};
+    end
+
+    // Buffer two beats at the row merge
     rfe_fifo2 #(
       .WIDTH (BEAT)
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
-      .push      (slice_valid[s]),
-      .push_data ({slice_data[s][191:128], slice_data[s][82:72], slice_data[s][69:68], slice_data[s][66:0]}),
+      .push      (pin_valid[s]),
+      .push_data (pin_data[s]),
       .pop       (buffer_pop[s]),
       .valid     (buffer_valid[s]),
       .data      (buffer_data[s]),

@@ -3,6 +3,7 @@
 module rfe_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         core_ready,
   input  logic [97:0]  hash_key,
   input  logic         in_valid,
@@ -23,8 +24,10 @@ module rfe_ingress (
   // Keep the slice's fields and the outer address pair; bits 159:144 are reserved
   assign entry_in = {in_data[255:160], in_data[143:0]};
 
-  // Take a descriptor only with the core out of its sweep and room in the buffer
-  assign in_ready = rst_n && core_ready && !full;
+  // Take a descriptor only with the core out of its sweep and room in the
+  // buffer. The port closes with the synchronizer's output, as soon as the
+  // reset pin falls; the registers reset a cycle later from their own copy.
+  assign in_ready = port_rst_n && core_ready && !full;
   assign accept = in_valid && in_ready;
 
   // Port register (head) and skid entry

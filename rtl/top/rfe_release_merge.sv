@@ -3,6 +3,7 @@
 module rfe_release_merge (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [7:0]        slice_rst_n,
   input  logic [7:0]        slice_ready,
   input  logic [7:0]        slice_valid,
   input  logic [7:0][79:0]  slice_data,
@@ -12,6 +13,8 @@ module rfe_release_merge (
   input  logic [1:0]        port_ready
 );
 
+  logic [7:0]            pin_valid;
+  logic [7:0][79:0]      pin_data;
   logic [7:0]            buffer_valid;
   logic [7:0][79:0]      buffer_data;
   logic [7:0]            buffer_pop;
@@ -34,15 +37,30 @@ module rfe_release_merge (
   logic [7:0][1:0]       added;
   logic [7:0][1:0]       removed;
 
-  // Slice buffers of two beats, written from the slice pins
   for (genvar s = 0; s < 8; s++) begin : g_slice
+    // Repeat each slice's beats in a register beside its pins. It takes
+    // every cycle, so valid and data stay together, and the wire from a
+    // south slice up to the column merge in the north strip has a whole cycle.
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[s]) begin
+        pin_valid[s] <= 1'b0;
+      end else begin
+        pin_valid[s] <= slice_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pin_data[s] <= slice_data[s];
+    end
+
+    // Buffer two beats at the column merge
     rfe_fifo2 #(
       .WIDTH (80)
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
-      .push      (slice_valid[s]),
-      .push_data (slice_data[s]),
+      .push      (pin_valid[s]),
+      .push_data (pin_data[s]),
       .pop       (buffer_pop[s]),
       .valid     (buffer_valid[s]),
       .data      (buffer_data[s]),

@@ -44,10 +44,19 @@ module rfe_top (
 
   logic                   core_rst_n;
   logic                   apb_rst_n;
+  logic [1:0]             ingress_rst_n;
+  logic                   distributor_rst_n;
+  logic                   dispatch_rst_n;
+  logic                   completion_rst_n;
+  logic                   release_rst_n;
+  logic                   register_rst_n;
   logic [7:0]             slice_rst_n;
   logic                   core_ready;
+  logic [1:0]             ingress_open;
+  logic                   dispatch_open;
+  logic                   completion_open;
   logic [97:0]            hash_key;
-  logic [15:0]            age_interval;
+  logic [1:0][15:0]       row_age_interval;
   logic [7:0]             dsp_credits;
   logic [7:0]             slice_ready;
 
@@ -74,9 +83,9 @@ module rfe_top (
   logic [7:0][79:0]       slice_rel_data;
   logic [7:0]             slice_rel_credit;
   logic [7:0]             slice_sa_req;
-  logic                   sa_write;
-  logic [7:0]             sa_row;
-  logic [63:0]            sa_wdata;
+  logic [1:0]             row_sa_write;
+  logic [1:0][7:0]        row_sa_row;
+  logic [1:0][63:0]       row_sa_wdata;
   logic [7:0]             slice_sa_ack;
   logic [7:0][63:0]       slice_sa_rdata;
   logic [7:0][10:0]       slice_sts_event;
@@ -99,11 +108,82 @@ module rfe_top (
     .reset_n       (apb_rst_n)
   );
 
+  // Repeat the core reset once per unit and once beside each slice, so that
+  // no register drives the reset across the whole die. Each copy is a
+  // register of its own and must not be merged in synthesis.
+  always_ff @(posedge clk) begin
+    ingress_rst_n[0] <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    ingress_rst_n[1] <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    distributor_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    dispatch_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    completion_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    release_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    register_rst_n <= core_rst_n;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_slice_reset
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= core_rst_n;
+    end
+  end
+
+  // Repeat the core readiness at each unit that opens a port
+  always_ff @(posedge clk) begin
+    if (!ingress_rst_n[0]) begin
+      ingress_open[0] <= 1'b0;
+    end else begin
+      ingress_open[0] <= core_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ingress_rst_n[1]) begin
+      ingress_open[1] <= 1'b0;
+    end else begin
+      ingress_open[1] <= core_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dispatch_rst_n) begin
+      dispatch_open <= 1'b0;
+    end else begin
+      dispatch_open <= core_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!completion_rst_n) begin
+      completion_open <= 1'b0;
+    end else begin
+      completion_open <= core_ready;
+    end
+  end
+
   // Ingress ports
   rfe_ingress u_ingress_0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
-    .core_ready (core_ready),
+    .rst_n      (ingress_rst_n[0]),
+    .port_rst_n (core_rst_n),
+    .core_ready (ingress_open[0]),
     .hash_key   (hash_key),
     .in_valid   (ing0_valid),
     .in_ready   (ing0_ready),
@@ -116,8 +196,9 @@ module rfe_top (
 
   rfe_ingress u_ingress_1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
-    .core_ready (core_ready),
+    .rst_n      (ingress_rst_n[1]),
+    .port_rst_n (core_rst_n),
+    .core_ready (ingress_open[1]),
     .hash_key   (hash_key),
     .in_valid   (ing1_valid),
     .in_ready   (ing1_ready),
@@ -131,7 +212,7 @@ module rfe_top (
   // Distributor and ingress row buses
   rfe_distributor u_distributor (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (distributor_rst_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_slice   (head_slice),
@@ -144,8 +225,9 @@ module rfe_top (
   // Dispatch merge
   rfe_dispatch_merge u_dispatch_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .core_ready   (core_ready),
+    .rst_n        (dispatch_rst_n),
+    .slice_rst_n  (slice_rst_n),
+    .core_ready   (dispatch_open),
     .credit_limit (dsp_credits),
     .slice_ready  (slice_ready),
     .slice_valid  (slice_dsp_valid),
@@ -164,8 +246,8 @@ module rfe_top (
   // Completion return and completion row buses
   rfe_completion_return u_completion_return (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .core_ready   (core_ready),
+    .rst_n        (completion_rst_n),
+    .core_ready   (completion_open),
     .port_valid   ({cpl1_valid, cpl0_valid}),
     .port_data    ({cpl1_data, cpl0_data}),
     .port_credit  (cpl_port_credit),
@@ -180,7 +262,8 @@ module rfe_top (
   // Release merge
   rfe_release_merge u_release_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (release_rst_n),
+    .slice_rst_n  (slice_rst_n),
     .slice_ready  (slice_ready),
     .slice_valid  (slice_rel_valid),
     .slice_data   (slice_rel_data),
@@ -208,27 +291,21 @@ module rfe_top (
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (register_rst_n),
     .hash_key        (hash_key),
-    .age_interval    (age_interval),
+    .row_age_interval (row_age_interval),
     .dsp_credits     (dsp_credits),
     .core_ready      (core_ready),
     .slice_ready     (slice_ready),
     .slice_sts_ready (slice_sts_ready),
     .slice_sts_event (slice_sts_event),
     .slice_sa_req    (slice_sa_req),
-    .sa_write        (sa_write),
-    .sa_row          (sa_row),
-    .sa_wdata        (sa_wdata),
+    .row_sa_write    (row_sa_write),
+    .row_sa_row      (row_sa_row),
+    .row_sa_wdata    (row_sa_wdata),
     .slice_sa_ack    (slice_sa_ack),
     .slice_sa_rdata  (slice_sa_rdata)
   );
-
-  // Repeat the core reset beside each slice
-  // One register per slice keeps the reset wire across the die off the slices' reset trees.
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {8{core_rst_n}};
-  end
 
   // Slice 0, south row, column 0
   rfe_slice u_slice_0 (
@@ -251,11 +328,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[0]),
     .rel_data         (slice_rel_data[0]),
     .rel_credit       (slice_rel_credit[0]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[0]),
     .sa_req           (slice_sa_req[0]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[0]),
+    .sa_row           (row_sa_row[0]),
+    .sa_wdata         (row_sa_wdata[0]),
     .sa_ack           (slice_sa_ack[0]),
     .sa_rdata         (slice_sa_rdata[0]),
     .sts_event        (slice_sts_event[0]),
@@ -286,11 +363,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[1]),
     .rel_data         (slice_rel_data[1]),
     .rel_credit       (slice_rel_credit[1]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[0]),
     .sa_req           (slice_sa_req[1]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[0]),
+    .sa_row           (row_sa_row[0]),
+    .sa_wdata         (row_sa_wdata[0]),
     .sa_ack           (slice_sa_ack[1]),
     .sa_rdata         (slice_sa_rdata[1]),
     .sts_event        (slice_sts_event[1]),
@@ -321,11 +398,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[2]),
     .rel_data         (slice_rel_data[2]),
     .rel_credit       (slice_rel_credit[2]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[0]),
     .sa_req           (slice_sa_req[2]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[0]),
+    .sa_row           (row_sa_row[0]),
+    .sa_wdata         (row_sa_wdata[0]),
     .sa_ack           (slice_sa_ack[2]),
     .sa_rdata         (slice_sa_rdata[2]),
     .sts_event        (slice_sts_event[2]),
@@ -356,11 +433,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[3]),
     .rel_data         (slice_rel_data[3]),
     .rel_credit       (slice_rel_credit[3]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[0]),
     .sa_req           (slice_sa_req[3]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[0]),
+    .sa_row           (row_sa_row[0]),
+    .sa_wdata         (row_sa_wdata[0]),
     .sa_ack           (slice_sa_ack[3]),
     .sa_rdata         (slice_sa_rdata[3]),
     .sts_event        (slice_sts_event[3]),
@@ -391,11 +468,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[4]),
     .rel_data         (slice_rel_data[4]),
     .rel_credit       (slice_rel_credit[4]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[1]),
     .sa_req           (slice_sa_req[4]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[1]),
+    .sa_row           (row_sa_row[1]),
+    .sa_wdata         (row_sa_wdata[1]),
     .sa_ack           (slice_sa_ack[4]),
     .sa_rdata         (slice_sa_rdata[4]),
     .sts_event        (slice_sts_event[4]),
@@ -426,11 +503,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[5]),
     .rel_data         (slice_rel_data[5]),
     .rel_credit       (slice_rel_credit[5]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[1]),
     .sa_req           (slice_sa_req[5]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[1]),
+    .sa_row           (row_sa_row[1]),
+    .sa_wdata         (row_sa_wdata[1]),
     .sa_ack           (slice_sa_ack[5]),
     .sa_rdata         (slice_sa_rdata[5]),
     .sts_event        (slice_sts_event[5]),
@@ -461,11 +538,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[6]),
     .rel_data         (slice_rel_data[6]),
     .rel_credit       (slice_rel_credit[6]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[1]),
     .sa_req           (slice_sa_req[6]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[1]),
+    .sa_row           (row_sa_row[1]),
+    .sa_wdata         (row_sa_wdata[1]),
     .sa_ack           (slice_sa_ack[6]),
     .sa_rdata         (slice_sa_rdata[6]),
     .sts_event        (slice_sts_event[6]),
@@ -496,11 +573,11 @@ module rfe_top (
     .rel_valid        (slice_rel_valid[7]),
     .rel_data         (slice_rel_data[7]),
     .rel_credit       (slice_rel_credit[7]),
-    .cfg_age_interval (age_interval),
+    .cfg_age_interval (row_age_interval[1]),
     .sa_req           (slice_sa_req[7]),
-    .sa_write         (sa_write),
-    .sa_row           (sa_row),
-    .sa_wdata         (sa_wdata),
+    .sa_write         (row_sa_write[1]),
+    .sa_row           (row_sa_row[1]),
+    .sa_wdata         (row_sa_wdata[1]),
     .sa_ack           (slice_sa_ack[7]),
     .sa_rdata         (slice_sa_rdata[7]),
     .sts_event        (slice_sts_event[7]),
