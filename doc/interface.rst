@@ -41,9 +41,12 @@ Core reset alone
   Every queue, reorder buffer and credit counter of the core is emptied. After
   the synchronized reset is released, each slice writes all 256 rows of
   ``u_context`` and ``u_high_water`` to zero and marks every fragment entry
-  free. This sweep takes 256 cycles. ``ing0_ready`` and ``ing1_ready`` are low,
-  no completion credit is returned and completions are ignored from the
-  assertion of ``rst_n`` until the sweep has ended in every slice. SA state
+  free. This sweep takes 256 cycles. ``ing0_ready`` and ``ing1_ready`` fall
+  with ``rst_n``. ``dsp*_valid``, ``rel*_valid`` and ``cpl*_credit`` are low
+  from the second rising edge of ``clk`` after ``rst_n`` falls, because every
+  unit resets from its own registered copy of the synchronized reset.
+  Completions are ignored from then until the sweep has ended in every slice,
+  and no completion credit is returned before that. SA state
   does not survive a core reset, so firmware installs its SAs again. The APB
   registers keep their values, and the core takes them again when the sweep
   ends. The ports open only once the core has its settings again, so they stay

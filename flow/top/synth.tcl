@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep the registered copies of the reset and the row settings apart
+# Each copy drives only its own unit or slice row; merged, they would fan out across the die again.
+yosys proc
+flatten
+select -set replica_wires w:slice_rst_n w:ingress_rst_n w:distributor_rst_n w:dispatch_rst_n w:completion_rst_n w:release_rst_n w:register_rst_n w:ingress_open w:dispatch_open w:completion_open w:u_apb_regs.row_sa_write w:u_apb_regs.row_sa_row w:u_apb_regs.row_sa_wdata w:u_apb_regs.row_age_interval
+setattr -set keep 1 @replica_wires {%ci1:+[Q]} @replica_wires %d
+
 # Elaborate and optimize flat, with Kogge-Stone carry logic for every adder
 set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -run :fine -extra-map $carry_map
