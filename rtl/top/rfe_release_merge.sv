@@ -49,8 +49,10 @@ module rfe_release_merge (
       end
     end
 
+    // Bit 71 of the release word is reserved, so it is not taken from the slice,
+    // whose timing view has no arc for a constant output.
     always_ff @(posedge clk) begin
-      pin_data[s] <= slice_data[s];
+      pin_data[s] <= {slice_data[s][79:72], 1'b0, slice_data[s][70:0]};
     end
 
     // Buffer two beats at the column merge
