@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: test ci-steps model model-check queues \
+.PHONY: test ci-steps model model-check tiling queues \
         bench-slice bench-top mutants-slice mutants-top \
         slice-place slice-views top-synth top-floorplan top-place early-slice early-top \
         floorplan-check-slice floorplan-check-top signoff clean
@@ -25,6 +25,9 @@ model:
 # Reference model on the shared directed cases
 model-check:
 	$(PYTHON) -m model.ref.run_cases tests/cases/*.case
+
+tiling:
+	$(PYTHON) -m model.ref.tiling_escape
 
 queues:
 	mkdir -p build/model_ref

@@ -159,5 +159,7 @@ covers each fix. Test runs are named by their bench and plusargs
      - high
      - The mixing function folds the position before each multiply. A
        same-length duplicate now escapes with a probability of about 4 in
-       10,000 instead of 14 in 100.
-     - ``review4_duplicate_512`` case (fails with the earlier function)
+       10,000 instead of 14 in 100 (``python3 -m model.ref.tiling_escape``:
+       0.0373%).
+     - ``review4_duplicate_512`` case and ``make tiling`` (both fail with the
+       earlier function)

@@ -50,36 +50,28 @@ from ``CLK_PERIOD_PS`` (1149 by default, 1111 for the ECO revision).
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
-low, may be asserted asynchronously, and are synchronized inside the block, so
-you can drive them straight from the chip's reset controller. Hold each low for
-at least two cycles of its own clock while that clock runs. ``ing*_ready`` and
-``apb_pready`` fall as soon as the pin does. The other outputs are cleared on
-the next edge of their clock, and a transfer in that cycle is lost with the
-reset.
+``rst_n`` resets the core and ``presetn`` the APB registers. Both may be
+asserted asynchronously and are synchronized inside the block, so you can
+drive them straight from the chip's reset controller. Hold each low for at
+least two cycles of its own clock while that clock runs. ``ing*_ready`` and
+``apb_pready`` fall with the pin. ``dsp*_valid``, ``rel*_valid`` and
+``cpl*_credit`` are low from the second ``clk`` edge after it, because every
+unit resets from its own registered copy of the synchronized reset, and a
+transfer in those cycles is lost with the reset.
 
 After a core reset the core asks the APB side for its settings again, and its
 ports open only once it has them. Release ``presetn`` and run ``pclk`` no
-later than ``rst_n``, or the core stays closed until they come.
+later than ``rst_n``, or the core stays closed until they come. With the APB
+side idle, the ports open 3 to 5 cycles after the last slice ends its sweep.
 
-The decryption engines are in the ``rst_n`` domain. Reset them with the block,
-and release them within 256 ``clk`` cycles of the block's release, which is the
-length of the block's sweep. The block's side of each link then starts as
-follows:
-
-* Ingress: ``ing0_ready`` and ``ing1_ready`` stay low from the assertion of
-  ``rst_n`` until the core is ready, which is when every slice has ended its
-  sweep and the core has its settings.
-* Dispatch: the block loads its counter of each engine from ``DSP_CREDITS`` when
-  the core becomes ready. An engine returns a credit only for a descriptor that
-  it has consumed, never after reset, and pulses during the reset or the sweep
-  are ignored. Set ``DSP_CREDITS`` to the depth of the engines' input queue
-  before the core reset ends. A later write takes effect at the next core reset.
-* Completions: the block returns its completion credits on each ``cpl*_credit``
-  when the core becomes ready, one per cycle. An engine's counter must be zero
-  while it is in reset and count these pulses, so it must be out of reset by
-  then.
-* Release: ``rel0_valid`` and ``rel1_valid`` are low during the reset.
+The decryption engines are in the ``rst_n`` domain. Reset them with the block
+and release them within 256 ``clk`` cycles of the block's release, so that
+their completion counters are zero and counting when the block returns its
+completion credits. Set ``DSP_CREDITS`` to the depth of the engines' input
+queue before the core reset ends, because the block loads its engine counters
+from it when the core becomes ready. A later write takes effect at the next
+core reset. The credit rules themselves are in the interface specification
+(Top ports).
 
 A core reset discards every packet and fragment in the block and all SA state.
 A completion that an engine sends for a packet dispatched before the reset is
@@ -126,7 +118,10 @@ Firmware duties
        the 900 MHz revision.
    * - Counters
      - ``COUNT[n]`` counts the packets released with status n over all
-       slices. The counters are cleared by a core reset only.
+       slices. It is summed per slice row and then over the rows, and runs
+       four cycles behind the slices, so read it after traffic has drained
+       when you compare it with your own count. The counters are cleared by
+       a core reset only.
 
 Scan
 ----
@@ -147,7 +142,9 @@ Scan
 
 The block has two modes, functional (``scan_en`` low) and shift (``scan_en``
 high, ``clk`` and ``pclk`` at 10 ns). In shift mode every scan port and every
-core port has half of the shift period outside the block. Chain j and chain
+core port has half of the shift period outside the block. The chains below are
+planned and not yet stitched, so ``scan_out`` is tied low in the present
+netlists. Chain j and chain
 8 + j (j from 0 to 7) pass through chain j of the south and the north row's
 slices, and each slice chain ends in a lockup latch. The chains invert,
 because the scan flip-flops capture their inverted output. The memories are
@@ -156,8 +153,9 @@ not on a chain.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the routed databases. The
-ECO revision's views have the same names in its own build folder.
+The views are written from the routed databases of both levels. Routing has
+not been run, so none of the files below exists yet. The ECO revision's views
+will have the same names in its own build folder.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +185,8 @@ ECO revision's views have the same names in its own build folder.
      - One file per mode
 
 The slice's own views (``build/rfe_slice/views/rfe_slice.lef`` and its
-Liberty per corner) are those that the top is built from. You need them only
-for a flat timing run.
+Liberty per corner) are those that the top is built from. ``make slice-views``
+writes them from the placed slice. You need them only for a flat timing run.
 
 Power
 -----
@@ -216,10 +214,8 @@ Known limitations
   must be rekeyed within 2^60 packets.
 * The tiling test can miss a duplicate that stands in for a missing fragment of
   the same length. The datagram is then dispatched without the missing data,
-  fails integrity at the engine, and the late fragment times out alone. With
-  the present mixing function this happens for every such duplicate when the
-  fragment length is a multiple of 128 bytes, and for 2% to 5% of them with
-  fragments of 1,232 to 1,480 bytes.
+  fails integrity at the engine, and the late fragment times out alone. This
+  happens for about 0.037% of such duplicates (Design review, finding S6).
 * A slice holds 256 contexts and 256 fragment entries, of which fragments can
   take at most 224. An open datagram holds at least one entry, so at most 224
   datagrams can be open in a slice. Fragments beyond these limits are
@@ -237,5 +233,7 @@ Known limitations
   those installs may still be in flight. The generation has two bits, and a
   fourth install would let such a packet match again and update the new SA.
 * The block accepts two descriptors per cycle under uniform hashing with up to
-  5% of packets fragmented. With 10% of packets in two to four fragments the
-  queue model gives 1.949 per cycle.
+  5% of packets fragmented. The top-level testbench measures 2.0000 per cycle
+  with 3% of packets as datagrams of two to four fragments (``rfe_top_tb
+  +test=workload``). With 10% of packets in two to four fragments the queue
+  model gives 1.949 per cycle (``make queues``).

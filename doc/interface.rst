@@ -551,7 +551,9 @@ row can hold any key.
   fragment entries from its admission until its release. A fragment is
   admitted only while more than 32 entries are free. Otherwise it is released
   at once as ``FRAG_FULL`` with its own buffer handle, and never waits. Its
-  context is left to age out. An unfragmented packet needs one free entry.
+  context is left to age out. An unfragmented packet is taken while at least
+  two entries are free, because one entry stays in hand for the decision in
+  flight.
   The 32 entries kept back mean that open fragments never hold a packet back,
   so a packet waits only while buffers already dispatched wait for their
   completions or releases.

@@ -20,8 +20,8 @@ completions by the slice number in their tag.
 You find every port, bit layout, register and visible outcome in the interface
 specification. This page describes how the block produces them, the numbers
 behind its sizes, and its floorplan, clocking, scan and power. The design is
-built in ASAP7 at 870 MHz (1.149 ns) and brought to 900 MHz (1.111 ns) by timing
-ECO on the routed base database.
+built in ASAP7 at 870 MHz (1.149 ns), and a timing ECO on the routed base
+database is to bring it to 900 MHz (1.111 ns).
 
 Units
 -----
@@ -44,7 +44,8 @@ Units
        credits per cycle
    * - ``rfe_dispatch_merge``
      - top
-     - Slice buffers, a packet-atomic merge per row onto two row lanes, and a
+     - A pin register beside each slice, slice buffers at the east end of
+       each row, a packet-atomic merge per row onto two row lanes, and a
        work-conserving arbiter from the four row lanes onto the two dispatch
        ports, with one credit counter per engine
    * - ``rfe_completion_return``
@@ -53,12 +54,13 @@ Units
        onto the lane of the same number in its slice's row bus
    * - ``rfe_release_merge``
      - top
-     - Slice buffers, a merge per column and an arbiter onto the two release
-       ports that keeps each slice's order
+     - A pin register beside each slice, slice buffers, a merge per column
+       and an arbiter onto the two release ports that keeps each slice's
+       order
    * - ``rfe_apb_regs``
      - top, ``pclk``
-     - APB3 registers, counters, SA commands and the handshake crossing to
-       ``clk``
+     - APB3 registers, event counters, SA commands, the settings copies per
+       slice row and the handshake crossing to ``clk``
    * - ``slice_input_queue``
      - slice
      - Descriptor queue and completion queue in flip-flops, each with two
@@ -77,8 +79,8 @@ Units
        install and read
    * - ``slice_dispatch``
      - slice
-     - Job queue, reorder allocation and the dispatch beats, including the
-       walk of a datagram's fragment list
+     - Six-entry job queue, reorder allocation and the dispatch beats,
+       including the walk of a datagram's fragment list
    * - ``slice_reorder``
      - slice
      - Reorder entries, completion lookup for the update, and release beats in
@@ -121,10 +123,9 @@ fragment.
 Latency
 ~~~~~~~
 
-An unfragmented packet reaches the dispatch port within 15 cycles of its
-ingress handshake when there is no other traffic (the specification's limit).
-Every slice has the same count, because the lanes of the farthest slice,
-``u_slice_3``, need no extra register.
+An unfragmented packet reaches the dispatch port 13 to 15 cycles after its
+ingress handshake when there is no other traffic, depending on the phase of
+the slice's round at its arrival. Every slice has the same count.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,7 @@ Every slice has the same count, because the lanes of the farthest slice,
      - west strip
      - 1
    * - Row bus repeater register
-     - south or north strip
+     - row strip, mid-row
      - 1
    * - Slice input register
      - slice
@@ -163,26 +164,29 @@ Every slice has the same count, because the lanes of the farthest slice,
    * - Inference, window test and dispatch build into the slice port register
      - slice
      - 1
+   * - Pin register
+     - beside the slice
+     - 1
    * - Slice dispatch buffer
-     - strip
+     - east end of the row
      - 1
    * - Row lane
-     - strip
+     - east strip
      - 1
    * - Arbitration and port register
      - east strip
      - 1
    * - Total
      -
-     - 12 to 14
+     - 13 to 15
 
-The first budget counted two cycles on the row bus and seven in the slice. The
-RTL has one repeater register and adds the queue write to the slice, so the
-total is unchanged, and one cycle of the limit is left in reserve (for a second
-repeater, if the row bus needs one). The reference model prints the first
-budget's count (``python3 -m model.ref.queues``), and the top-level testbench
-measures the figure ``dispatch_latency_cycles`` on single packets with no other
-traffic.
+The limit is 15 cycles, and the top-level testbench measures exactly that
+(``rfe_top_tb +test=latency``, figure ``dispatch_latency_cycles`` 15). The
+first budget had one cycle in reserve. It now holds the pin register beside
+each slice's dispatch pins, because the slice buffers sit with the row merge
+at the far end of the row, and a slice's dispatch data could not cross the row
+in the same cycle as the buffer's load. No register can be added between
+ingress and the dispatch ports.
 
 Memories
 --------
@@ -316,7 +320,7 @@ to an SA command, at most one update.
        no window access.
 
 The slot scheduler chooses the front operation in cycle 0, and only while the
-four-entry job queue has room, in this order:
+six-entry job queue holds four jobs or fewer, in this order:
 
 #. an ageing visit that has waited eight rounds,
 #. a reassembled datagram,
@@ -324,6 +328,11 @@ four-entry job queue has room, in this order:
 #. a fragment, while the re-entry queue has room for the datagram it may
    complete,
 #. an ageing visit, in a round with nothing else to do.
+
+The job queue has six entries because a list job holds the dispatcher for
+k + 1 rounds for a datagram of k fragments, while the front goes on producing
+a job per round. With four entries the front stopped during the walk of a
+four-fragment datagram, and the slice lost rounds that it could not make up.
 
 An SA command is granted in cycle 2 for the round after next, as soon as the
 input, re-entry and completion queues are empty, and at the latest after four
@@ -400,15 +409,22 @@ Context tag
   the whole key, and a tag hit whose stored key differs is a clash.
 
 Tiling signature
-  The tiling test uses ``H(x) = ((x * 0x9E37) ^ (x >> 7)) * 0x2A6B`` on a 16-bit
-  byte position ``x``, with each product truncated to 16 bits. ``H(0)`` is
-  zero. A fragment covers the bytes from ``start = 8 * offset`` to ``end =
-  start + length``. Each fragment adds ``H(start) - H(end)`` to the context's
-  signature, and the last fragment adds ``H(start)`` alone, which is the same
-  sum with ``H(length)`` added, because its end is the datagram's length. The
-  fragments tile the datagram when the signature is zero.
-  This H is close to linear, so the test is weaker than a 16-bit signature
-  should be. The integration notes give the cases that it misses.
+  The tiling test mixes a 16-bit byte position ``x`` in five steps, with
+  every product truncated to 16 bits: ``a = x ^ (x >> 8)``, ``b = a *
+  0x9E37``, ``c = b ^ (b >> 7)``, ``d = c * 0x2A6B`` and ``H(x) = d ^ (d >>
+  8)``. ``H(0)`` is zero. The slice registers ``c`` between the two
+  multiplies. A fragment covers the bytes from ``start = 8 * offset`` to
+  ``end = start + length``. Each fragment adds ``H(start) - H(end)`` to the
+  context's signature, and the last fragment adds ``H(start)`` alone, which is
+  the same sum with ``H(length)`` added, because its end is the datagram's
+  length. The fragments tile the datagram when the signature is zero.
+
+  A product alone never moves high bits of its input into low bits of its
+  output, so the first function, which had no folds, was close to linear. A
+  duplicate that stood in for a missing fragment of the same length escaped
+  it in 13.8% of cases, and in every case with a length that is a multiple of
+  128 bytes. The fold before each multiply brings that to 0.037% (Design
+  review, finding S6), against 0.0015% for an ideal 16-bit signature.
 
 Outcome of a fragment
   A fragment is tested in this order, and the first rule that applies
@@ -528,10 +544,12 @@ A dispatched packet needs its SA number, the low half of its sequence number
 and its release fields, which do not fit one 64-bit reorder entry. Every
 buffer, fragment or unfragmented packet, therefore holds a fragment entry from
 its admission to its release, and the reorder entry of a dispatched packet
-points to its list (a list of one for an unfragmented packet). A fragment is
-admitted only while more than 32 entries are free. A packet needs one free
-entry, and the 32 entries held back from fragments keep it from waiting behind
-open datagrams. A reorder entry of the direct format holds a fragment released
+points to its list (a list of one for an unfragmented packet). The admission
+rule and its reserve of 32 entries are given in the interface specification
+(Reassembly rules). Every open datagram holds at least one entry, so at most
+224 contexts are live at once and a fragment that misses always finds a free
+row. ``CTX_FULL`` therefore comes from tag clashes only, and the slice's branch
+for a full context table is never taken. A reorder entry of the direct format holds a fragment released
 alone (``HOME``, ``CTX_FULL`` or ``FRAG_FULL``).
 
 .. list-table:: Reorder entry (``u_reorder``)
@@ -640,6 +658,17 @@ cycle, except on the engine input, whose counters are loaded from
      - ``DSP_CREDITS``
      - ``dsp*_credit``
 
+A credit pulse leaves in the cycle after its entry is freed, and the sender
+counts a captured pulse in the same cycle as its counter. The slice's
+dispatch and release outputs first pass a pin register beside the slice,
+which takes every beat and holds no credit. The dispatch credit loop is
+therefore five cycles: a credit spent in cycle e gives ``dsp_valid`` in e + 1,
+the pin register in e + 2, the buffer head and its pop in e + 3, the pulse in
+e + 4, and the slice counts it in e + 5. Two credits cover a round of three
+cycles with a cycle to spare for a late pop at the row merge. The release loop
+is the same length, and the ingress loop, from a pop to the distributor's
+next credit, is three cycles.
+
 The top's other buffers are paced by the ready of the stage after them.
 
 .. list-table::
@@ -721,6 +750,14 @@ packets fragmented no depth up to 48 meets it. The model also shows that the
 dispatch merge must not start a multi-beat packet before its beats are
 buffered. With a merge that starts at once, the 5% mix falls to 1.9946 at
 depth 24.
+
+The model's four-beat slice buffers hide the margin of the RTL's two-beat
+buffers and their longer credit loop. The top-level testbench therefore
+measures the rate on the RTL itself, with 3% of packets as datagrams of two to
+four fragments (``rfe_top_tb +test=workload``, figure
+``descriptors_per_cycle`` 2.0000). It gave 1.9467 before the credit pulses
+were sent a cycle earlier and the job queue grew from four entries to six, and
+neither change alone was enough.
 
 Protocol models
 ---------------
@@ -962,6 +999,51 @@ vertical. Every horizontal bus therefore runs in a strip. Each south slice's
 release goes north on M7 over its own column and over the north slice above
 it, never in the channels.
 
+Registers beside the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No signal that fans out over the die, or is gathered from it, has logic in
+the same cycle as its wire. The top keeps a registered copy next to the units
+or slices that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Copies
+   * - Core reset
+     - One per unit (each ingress port, distributor, dispatch merge,
+       completion return, release merge, core side of the registers), and
+       one per slice (``slice_rst_n``), which also resets that slice's pin
+       registers
+   * - Core ready
+     - One per unit that opens a port (each ingress port, dispatch merge,
+       completion return)
+   * - ``cfg_age_interval``, ``sa_write``, ``sa_row``, ``sa_wdata``
+     - One register set per slice row
+   * - ``sa_req``
+     - One register per slice, a cycle behind the row copies of the fields
+   * - ``sa_ack``, ``sa_rdata``
+     - Captured per slice, then gathered per row in one register stage
+   * - ``sts_ready``
+     - Captured per slice, then combined per row and over the rows
+   * - ``sts_event``
+     - Captured per slice, then summed per row and over the rows
+   * - ``dsp_*``, ``rel_*``
+     - A pin register per slice
+
+Synthesis merges registers that have equal inputs, and it turned the eight
+``slice_rst_n`` copies into one flip-flop. The flow's synthesis script
+therefore sets the keep attribute on the reset, ready and row copies before
+its first optimization.
+
+The event counter ``COUNT[n]`` adds the sum over the rows four cycles after the
+slice pins. It is split into parts of 8, 8 and 16 bits with a registered carry
+between them, so its longest add is a 16-bit increment. A read selects the
+parts and pending carries of counter n in one cycle and adds the carries in the
+next, so the value read is exact.
+
 Clocking
 --------
 
@@ -993,7 +1075,8 @@ between the unrelated clocks.
        ready. The response is its ``sa_ack`` and ``sa_rdata``.
    * - Counter read (``COUNT[n]``)
      - n
-     - Counter n is copied into the response
+     - Counter n is selected, and its pending carries are added in the next
+       cycle
 
 A new request waits until the previous acknowledge has fallen, and every APB
 access waits while a reload is in flight, so the settings registers cannot
@@ -1002,43 +1085,39 @@ change under it.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously at the pins. Each has a
-synchronizer in ``rfe_top`` whose two flip-flops are the only ones in the block
-with an asynchronous clear, so the internal reset asserts at once and is
-released on the second clock edge after the pin. All other logic uses it as a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
-``ing*_ready`` and ``apb_pready`` are also gated by the internal reset, so they
-fall as soon as the pin does. Memories and data-path flip-flops are not
-reset.
+``rst_n`` and ``presetn`` each have a synchronizer in ``rfe_top`` whose two
+flip-flops are the only ones in the block with an asynchronous clear. The
+internal reset asserts with the pin and is released on the second clock edge
+after it. It drives only the registered copies listed under Registers beside
+the slices, so every top unit resets one cycle after the synchronizer. Each
+slice registers its ``rst_n`` pin once more before its own reset tree, because
+the pin could not reach the slice's flip-flops in one cycle (52 ps short at
+global placement in run slice_place_r1). The slices therefore leave reset one cycle after the top's
+units. ``ing*_ready`` and ``apb_pready`` are gated by the synchronizer outputs
+themselves, so they fall with the pin. Memories and data-path flip-flops are
+not reset.
 
-Core reset alone
-  Every queue, reorder buffer, credit counter and context tag is cleared.
-  When the synchronized reset is released, each slice writes every row of
-  ``u_context`` and ``u_high_water`` to zero, one per cycle, with the rounds
-  stopped, and marks every fragment entry free. This sweep takes 256 cycles.
-  During the reset and the sweep the slice ignores its input and completion
-  lanes. When the sweep ends, ``sts_ready`` rises and the slice returns the
-  depth of each of its queues as credit pulses. The core reset also returns
-  the core's shadow settings to the register defaults, and the core asks the
-  APB side for the settings again. The APB registers keep their values, and
-  with the APB side idle the settings arrive well inside the sweep. The core
-  is ready when every slice has ended its sweep and the settings have
-  arrived. The top then loads each engine's counter from ``DSP_CREDITS``,
-  returns the completion credits of each port and raises ``ing*_ready``.
+A core reset clears every queue, reorder buffer, credit counter and context
+tag. The sweep starts one cycle after a slice's reset is released, and while
+it runs the rounds are stopped and the slice ignores its input and completion
+lanes. At its end the slice raises ``sts_ready`` and returns the depth of each
+of its queues as credit pulses. The reset also returns the core's shadow
+settings to the register defaults, and the core asks the APB side for them
+again. With the APB side idle they arrive about 60 cycles after the reset, well
+inside the sweep. The core is ready when every slice's ``sts_ready`` has passed
+its row stage and the settings have arrived, and the ports open three to five
+cycles after the last slice's ``sts_ready``. The top then loads each engine's
+counter from ``DSP_CREDITS``, returns the completion credits of each port and
+raises ``ing*_ready``.
 
-APB reset alone
-  The registers return to their reset values and a command in flight is
-  abandoned on the APB side. A command that has reached the core completes
-  there and its result is dropped. The core keeps the settings that it last
-  took, and traffic is not disturbed.
+An APB reset leaves the core's shadow settings as they are. An SA command whose
+acknowledge a core reset lost is carried out after the sweep and acknowledged
+like one that reached the core before the reset, so firmware never waits on it
+for ever.
 
-An SA command that has reached the core when a core reset comes, or whose
-acknowledge the reset lost, is carried out after the sweep and then
-acknowledged, so firmware never waits on it for ever. An install then lands
-on the cleared row.
-
-The testbench resets each domain alone in mid-traffic and makes an access in
-the first cycle after each reset ends.
+The top-level testbench resets each domain alone in mid-traffic and makes an
+access in the first cycle after each reset ends (``rfe_top_tb
++test=core_reset`` and ``+test=apb_reset``).
 
 Scan
 ----
@@ -1047,6 +1126,9 @@ Scan replaces every flip-flop by its ``SDFH`` twin after synthesis, with the
 flow's own script, because the stock scan insertion fails on ASAP7. ``SDFH``
 captures its inverted output, so the chains invert. Each slice has eight
 chains, each ending in a lockup latch before its ``scan_out`` bit.
+
+The swap is done in the synthesized netlists. The chains below are planned and
+have not been stitched, so shift mode has been neither timed nor simulated.
 
 The top has 17 chains. Top chain j (0 to 7) runs through chain j of the south
 row's slices, and chain 8 + j through chain j of the north row's, with the
@@ -1073,15 +1155,29 @@ Sizes and margins
 -----------------
 
 Slice outline
-  The six memories cover 3 x 1,404.5 + 3 x 702.2 = 6,320 um2. The latest
-  synthesis of the slice gives 59,544 cells and 8,175 um2, more than twice
-  the planned 28,000 cells. The context tags (3,072 flip-flops with their
-  comparators) and the input queue account for most of the difference, and
-  the window width does not move it, because the window is in the memories.
-  The floorplan measures the netlist after the scan swap and sizes the core
-  at 53%, which gives a die of 145.152 x 203.040 um (84 width steps and 47
-  height steps). The planned 28,000 cells gave 118.044 x 165.240 um, the size
-  with which the top has been floorplanned so far.
+  The six memories cover 3 x 1,404.5 + 3 x 702.2 = 6,320 um2. Synthesis of
+  the slice gives 55,352 cells and 8,176.0 um2 (run slice_place_r7,
+  ``make -C flow/slice ci``). The plan's 28,000 cells was an estimate made
+  before the RTL, and it gave an outline of 118.044 x 165.240 um. The RTL
+  holds far more in flip-flops than the estimate allowed for. The context tags
+  (3,072 flip-flops, compared every round) and the 24-entry input queue take
+  most of it, and the head copies of the queues and the six-entry job queue
+  add to it. The window width does not move
+  it, because the window is in the memories. The floorplan measures the
+  netlist after the scan swap and sizes the core at 53%, which gives a die of
+  145.152 x 203.040 um (84 width steps and 47 height steps). Placement of the
+  same run reaches 54.1% with 9,126.2 um2 of cells.
+
+Slice and top cell counts
+  Sign-off's size check compares each synthesized netlist with the planned
+  size locked for its level, 56,000 cells for the slice and 36,000 for the
+  top's own logic, and allows 1.5 times it (84,000 and 54,000). The slice has
+  55,352 cells. The top's own logic has 48,090 (``make top-synth``) against
+  the plan's estimate of 18,000. Most of it is storage that the credit loops
+  and the store and forward of datagrams need: the two-beat dispatch and
+  release buffers of each slice, the pin registers (8 x 145 and 8 x 81
+  flip-flops), the four row lanes of 4 x 150 bits, the completion queues and
+  the counters. The register copies beside the slices add the rest.
 
 Slice core
   The core is 142.992 x 200.880 um. A memory column is 126 um high, which
@@ -1099,8 +1195,9 @@ Top outline
   3 x 10.044 + 20.034 = 670.788 um. The east strip takes one fifth of the
   width, so the width is 670.788 / 0.8, rounded up to 838.512 um. The height
   is the two strips, two slices and one channel, each rounded up to whole
-  rows of 0.27 um, with one spare row at each edge: 537.300 um. With the
-  planned slice the same rules gave 702.972 x 461.700 um.
+  rows of 0.27 um, with one spare row at each edge: 537.300 um. The planned
+  slice gave 702.972 x 461.700 um by the same rules, and the development
+  slice views still have that size.
 
 Keep-out
   One fifth of the width gives a side of 167.702 um. It stands beside the
@@ -1124,10 +1221,11 @@ Strip wiring
   the power straps, so they cross the slices on M7 instead.
 
 Scan chains
-  The slice's 12,017 flip-flops make eight chains of about 1,500. A top chain
-  on ``clk`` passes two slice chains and a sixteenth of the top's own
-  flip-flops, about 3,700 in all, which take 37 us to shift at 10 ns. These
-  counts come from synthesis and are estimates.
+  The slice's 12,782 flip-flops (run slice_place_r7) make eight chains of
+  about 1,600. A top chain on ``clk`` passes two slice chains and a sixteenth
+  of the top's own 14,600 or so flip-flops, about 4,100 in all, which take
+  41 us to shift at 10 ns. The chains are not stitched, so these counts are
+  estimates.
 
 IR split
   At the slow corner's 0.63 V the limits are 6.3 mV in a slice and 12.6 mV at
@@ -1136,47 +1234,63 @@ IR split
 SLVT budget
   SLVT is capped at 25% of the cells of each level. The base aims at 15% or
   less, because the ECO may move up to 3% of the instances of a level in
-  each round and must stay under the cap after every round. The latest
-  synthesis gives 12.6% in the slice and 15.3% in the top.
+  each round and must stay under the cap after every round. Synthesis gives
+  12.9% in the slice (7,140 cells, run slice_place_r7), which placement brings
+  to 6.9%, and 12.1% in the top (``make top-synth``).
 
 Verification status
 -------------------
+
+The function figures are for commit 1faa98b. The slice's RTL has not changed
+since the commit of its placement run.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Run
+   * - Run or command
      - Result
    * - Reference model on the directed cases (``make model-check``)
-     - 21 of 21 cases pass
-   * - Queue model (``python3 -m model.ref.queues``)
-     - Passes, 1.9980 at depth 24 on the 5% mix
+     - 27 of 27 cases pass
+   * - Queue model (``make queues``)
+     - Passes, 1.9980 descriptors per cycle at depth 24 on the 5% mix
    * - Protocol models (``make model``)
      - Both pass (Protocol models)
-   * - Slice testbench on the RTL, eleven runs in Verilator
-     - All pass. ``packet_interval_cycles`` is 3.000 for one SA, two SAs and
-       random SAs.
-   * - Top-level testbench on the RTL, eleven runs in Verilator
-     - Ten pass. ``dispatch_latency_cycles`` is 14. The workload run takes
-       1.9467 descriptors per cycle, below the 1.995 that it asks for.
-   * - Tiling test, every duplicate that stands in for a missing fragment of
-       the same length, in datagrams of 3 to 44 fragments of 8 to 4,088 bytes
-     - 13.8% go unnoticed, against 0.0015% for an ideal 16-bit signature
-   * - Slice synthesis, slow corner
-     - 59,544 cells (over the limit of 56,000), 12,017 flip-flops, 12.6%
-       SLVT
-   * - Top synthesis against a development slice abstract
-     - 40,037 cells of its own (planned 18,000, limit 36,000), 15.3% SLVT.
-       The buffers of the dispatch and release merges hold most of its 11,030
-       flip-flops.
-   * - Top floorplan and power grid against the development abstract
-     - Outline 702.972 x 461.700 um, keep-out 140.594 um. Placement has
-       not finished.
-   * - Slice floorplan and global placement on the RTL
-     - With an ideal clock, the fan-out of ``rst_n`` from its port misses
-       setup by 52 ps, because the slice uses it without a register
+   * - Slice testbench, eleven runs (``make bench-slice``)
+     - 11 of 11 pass. ``packet_interval_cycles`` is 3.000.
+   * - Top-level testbench, eleven runs (``make bench-top``)
+     - 11 of 11 pass. ``descriptors_per_cycle`` is 2.0000 and
+       ``dispatch_latency_cycles`` 15 (limit 15).
+   * - Mutants (``make mutants-slice``, ``make mutants-top``)
+     - Killed over all modules and in control logic: slice 27 of 30 and 19
+       of 20, on the RTL before the input queue's head copy. Top 28 of 30 and
+       15 of 20, on the RTL before the registers beside the slices. Not yet
+       repeated on the final RTL.
+   * - Slice synthesis, slow corner (run slice_place_r7,
+       ``make -C flow/slice ci``)
+     - 55,352 cells, 12,782 flip-flops, 585 clock gates, 6 memories, 7,140
+       SLVT cells, 8,176.0 um2 of cells
+   * - Slice placement, slow corner, ideal clock (same run)
+     - Global placement WNS -128.1 ps, TNS -23.0 ns. Detailed placement WNS
+       +2.7 ps, TNS 0. Hold at the fast corner -12.6 ps. 54,921 cells,
+       utilization 54.1%, SLVT 6.9%. Estimate (typical-only memory model).
+   * - Slice floorplan check and early sign-off (same run)
+     - 47 of 47 checks pass. ``signoff --early`` gives SIGNOFF PARTIAL with
+       no failure.
+   * - Top synthesis (``make top-synth``)
+     - 48,090 cells of its own, SLVT 12.1%, register copies kept
+   * - Top floorplan (``make top-floorplan``, ``make floorplan-check-top``)
+     - Outline 838.512 x 537.300 um and keep-out 167.702 um, from the slice
+       abstract of the placed slice. The check passes.
+   * - Top placement with the development slice views (``make -C flow/top
+       place`` in its own build folder)
+     - WNS +15.2 ps, TNS 0 at the slow corner with an ideal clock. Estimate
+       (development slice views of the planned size).
+   * - Top placement with the abstract of the placed slice
+     - Not finished on the final RTL
 
-Routing, static timing, IR drop, DRC, LVS, the scan shift simulation, the
-four-state simulation and the ECO have not been run. Every timing figure that
-involves a memory rests on its typical-only view and is an estimate.
+These have not been run: clock tree synthesis, routing, static timing with
+parasitics, IR drop, DRC, LVS, scan stitching and the scan shift simulation,
+four-state simulation, flat timing with the slice views, gate-level
+simulation and the ECO. Every timing figure that involves a memory rests on
+its typical-only view and is an estimate.

@@ -48,7 +48,7 @@ $(SYNTH_NETLIST): $(SLICE_RTL) $(SLICE_DIR)/synth.tcl $(DESIGN_CONFIG) $(SDC_FIL
 	  2>&1 | tee $(BUILD)/logs/1_cells.log
 
 # Own stages, each restartable from its predecessor's database
-$(BUILD)/2_1_scan.odb:       $(SYNTH_NETLIST)
+$(BUILD)/2_1_scan.odb:       $(SYNTH_NETLIST) $(PROJECT_ROOT)/flow/common/scan.tcl
 $(BUILD)/2_2_floorplan.odb:  $(BUILD)/2_1_scan.odb
 $(BUILD)/2_3_macros.odb:     $(BUILD)/2_2_floorplan.odb
 $(BUILD)/2_4_pins.odb:       $(BUILD)/2_3_macros.odb

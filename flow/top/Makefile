@@ -50,7 +50,7 @@ $(SYNTH_NETLIST): $(RTL) $(SDC_FUNC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
 	cp $(BUILD_DIR)/orfs/reports/asap7/rfe_top/base/synth_stat.txt $(dir $@)
 	python3 $(REPO_DIR)/scripts/top/count_cells.py $(dir $@)synth_stat.txt
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tech.tcl $(SDC_FUNC)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(REPO_DIR)/flow/common/scan.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/tech.tcl $(SDC_FUNC)
 	mkdir -p $(PNR_DIR)
 	$(STAGE_ENV) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(PNR_DIR)/2_1_floorplan.log
 

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] tech.tcl]
 read_physical_views
 read_verilog $::env(NETLIST)
 link_design rfe_top
+
+# Swap the flops for scan flops before the outline is sized
+# The reset synchronizers assert asynchronously, and no ASAP7 scan flop has an
+# asynchronous reset, so they stay out of the chains.
+source [file join [file dirname [info script]] .. common scan.tcl]
+insert_scan_flops [ord::get_db_block] {u_core_reset.* u_apb_reset.*}
+
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
