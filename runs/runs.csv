@@ -1,9 +1,24 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-slice_synth_r1,synthesis,,,,,,7282.1,52568
-slice_synth_r2,synthesis,,,,,,8175.4,59544
-slice_place_r1,global placement,-1566.4,-3605.4,-13.7,,,8726.5,
-slice_place_r2,global placement,-1295.9,-6903742.4,-9.8,,,9891.7,
-slice_place_r3,detailed placement,0.1,0.0,-9.8,,,9329.9,60714
-slice_synth_r3,synthesis,,,,,,7923.9,54884
-slice_place_r4,detailed placement,-24.6,-1317.0,-14.0,,,8994.9,55835
-top-place-5,rfe_top,detail place,-457,-705844,14,,,9712,59887,
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+slice_synth_r1,rfe_slice,synthesis,,,,,,7282.1,52568,
+slice_synth_r2,rfe_slice,synthesis,,,,,,8175.4,59544,
+slice_place_r1,rfe_slice,global placement,-1566.4,-3605.4,-13.7,,,8726.5,,
+slice_place_r2,rfe_slice,global placement,-1295.9,-6903742.4,-9.8,,,9891.7,,
+slice_place_r3,rfe_slice,detailed placement,0.1,0.0,-9.8,,,9329.9,60714,
+slice_synth_r3,rfe_slice,synthesis,,,,,,7923.9,54884,
+slice_place_r4,rfe_slice,detailed placement,-24.6,-1317.0,-14.0,,,8994.9,55835,
+slice_place_r5_drive,rfe_slice,global placement,-603.5,-1415828.8,-13.8,,,,,
+slice_synth_r4,rfe_slice,synthesis,,,,,,7916.3,54613,
+slice_place_r6,rfe_slice,detailed placement,2.0,0.0,-9.8,,,8860.0,54280,
+top-synth-1,rfe_top,synthesis,,,,,,,40037,
+top-place-1,rfe_top,global placement (stopped),,,,0.69,,,45367,
+top-synth-2,rfe_top,synthesis,,,,,,6441,44008,
+top-place-2,rfe_top,timing repair (stopped),-3345,-407620,,,,,44008,
+top-synth-3,rfe_top,synthesis,338,0,,,,6470,44038,
+top-place-3,rfe_top,detailed placement,-1399,-1351927,15,,,8352,55885,
+top-synth-4,rfe_top,synthesis,,,,,,,44379,
+top-place-4,rfe_top,detailed placement,-674,-96716,,,,,56532,
+top-place-5,rfe_top,detailed placement,-457,-705844,14,,,9712,59887,
+slice_synth_r5,rfe_slice,synthesis,,,,,,8176.0,55352,881bcd4
+slice_place_r7,rfe_slice,detailed placement,2.7,0.0,-12.6,,,9126.2,54921,881bcd4
+top-place-6,rfe_top,detailed placement,15.2,0,,,,,,8585620
+top-synth-5,rfe_top,synthesis,,,,,,,48544,a17ca72

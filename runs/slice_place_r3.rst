@@ -52,3 +52,8 @@ The next RTL (run r4, 55,835 cells) placed at -24.6 ps (TNS -1.3 ns), within the
 allowed at placement; its worst path runs from ``u_reassembler.forward`` through about 35 cells to
 ``u_reorder_buffer.done``. Not checked: global routing overflow, the clock tree, hold repair and the
 shift mode's hold.
+
+The whole ``make -C flow/slice ci`` on the RTL of 18:27 (run r6) took 27 minutes with 8 threads:
+synthesis 4, floorplan to power grid 3, global placement 15, detailed placement and repair 4. It
+placed 54,280 cells at +2.0 ps (TNS 0, SLVT 7.6%, utilization 53.2%), the floorplan check passed
+47 of 47, and ``signoff --early`` on it passed again (52,604 timed endpoints).

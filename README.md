@@ -1,0 +1,91 @@
+# Ntcheu-RFE
+
+Ntcheu-RFE is the inbound IPsec reassembly and anti-replay front end of an
+800 Gb/s DPU. It takes two 256-bit descriptor streams from the parser,
+reassembles outer IPv4 and IPv6 fragments of ESP and UDP-encapsulated ESP,
+tests every packet against its SA's 256-bit anti-replay window with 64-bit
+extended sequence numbers, dispatches it to the decryption engines, updates
+the window on an integrity pass and releases every buffer in dispatch order.
+Eight identical hardened slices (`rfe_slice`, six SRAMs each) sit under the
+top level `rfe_top`. The design is built in ASAP7 at 870 MHz (1.149 ns) and is
+to reach 900 MHz (1.111 ns) by timing ECO.
+
+<img src="doc/images/rfe_slice_placed.png" alt="Placed rfe_slice: three columns of memories at the far edge, logic toward the pin edge" width="300">
+
+*The placed slice (run `slice_place_r7`, commit 881bcd4): the window and
+high-water memories at the west edge, window-high and reorder in the middle,
+context and fragment at the east edge, every signal pin on the south edge.
+Made by `scripts/layout_picture.tcl`.*
+
+## Status
+
+Nothing is signed off yet. The RTL, both testbenches, the models and the
+constraints are complete, and both levels are placed; clock trees, routing,
+GDS and the full sign-off run are the next work.
+Figures come from commit 1faa98b unless the row names another run; each run
+is in `runs/runs.csv`, and the runs that decided something have a record in
+`runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Slice intake | one packet per 3.0 cycles, any SA mix | 3.000 (one SA, two SAs, random) | `rfe_slice_tb +test=one_sa`, `two_sa`, `random_sa` |
+| Block throughput | 2 descriptors per cycle (bench fails below 1.995) | 2.0000 | `rfe_top_tb +test=workload` |
+| Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency` |
+| Slice timing, 870 MHz | slow corner, within 57 ps at placement | +2.7 ps placed, ideal clock | `slice_place_r7` |
+| Top timing, 870 MHz | slow corner, within 57 ps at placement | +15.2 ps placed with the development slice views | `top-place-6` |
+| 900 MHz by ECO | signed off at 1.111 ns | not started | |
+| SLVT share | at most 25% per level | slice 6.9% placed, top 15.0% synthesized | `slice_place_r7`, `top-synth-5` |
+| Slice outline | 1:1.4, 53% utilization, M1 to M6 | 145.2 x 203.0 um, 54.1% placed | `slice_place_r7` |
+| Top floorplan | channels at most 12 um, keep-out of one fifth of the width | channels 10.0 and 10.3 um, keep-out 167.7 um square | top floorplan check |
+| Slice size (estimate 28,000) | planned | 55,352 cells synthesized | `slice_synth_r5` |
+| Top's own size (estimate 18,000) | planned | 48,544 cells synthesized | `top-synth-5` |
+| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19, top 28 and 15 | `runs/mutants.rst` |
+| Clock tree, routing, hold, IR drop, DRC, LVS, scan chains | sign-off limits | not run | |
+
+Closed: the specification, interface and review table; the reference model
+and the Murphi models; the whole RTL of both levels; both testbenches with
+their runs passing and their mutation checks met; constraints of both levels
+in both modes, passing `signoff --early`; synthesis and placement of both
+levels within the placement timing target.
+
+Open: scan stitching and the shift simulation, clock trees, routing, GDS, hand-off
+views, static IR drop, the full `signoff` run at both levels, coverage and
+RTL freeze, flat timing, and the 900 MHz ECO. The slice and the top's own logic are
+about twice the plan's estimates, mostly because the review's fixes put a
+256-entry context tag array and deeper queues into flip-flops; the
+specification corrects the planned sizes. The locked throughput limit
+(`bench_descriptors_per_cycle` at least 1.99) is looser than the
+specification's 1.995, which the testbench applies.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make test` | The continuous-integration checks (the test command that `.ci/run` calls): the function lane (reference model, both benches, both mutation checks) beside the flow lane (slice synthesis through placement, its floorplan check and `signoff --early`, slice views, top synthesis and `signoff --early`, top floorplan and its check). About 45 minutes on this machine, above the 20 that CI aims at |
+| `make model-check` | Runs the shared directed cases through the reference model |
+| `make tiling` | Escape rate of the reassembly tiling test for a duplicated fragment |
+| `make queues` | The queue model: accepted rate per input queue depth, and the latency count |
+| `make model` | The Murphi models of the anti-replay protocol (needs the `rumur` package; not in CI) |
+| `make bench-slice`, `make bench-top` | `signoff` lock, design and testbench checks of each level |
+| `make mutants-slice`, `make mutants-top` | `signoff` mutation checks of each level |
+| `make slice-place` | Slice synthesis, floorplan, power grid and placement with its checks |
+| `make top-place` | Top synthesis, floorplan, power grid and placement with the slice abstract |
+
+The project needs the installed `signoff` command (sign-off checks), OpenROAD,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator and
+Python 3. Nothing else is fetched at build time.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the slice (`rtl/slice`), the top (`rtl/top`) and shared pieces (`rtl/common`) |
+| `tb/` | Self-checking testbenches of both levels and the memory models |
+| `tests/cases/` | Directed cases shared by the reference model and both testbenches |
+| `model/` | Reference model (`model/ref`) and Murphi protocol models (`model/murphi`) |
+| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `flow/` | Synthesis settings and the own Tcl stages of each level |
+| `scripts/` | Floorplan checks and measurements of each level, CI driver |
+| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `doc/` | Specification, interface, integration notes and the design review |
+| `runs/` | Table of runs and the records of runs that decided something |
