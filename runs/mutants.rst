@@ -31,6 +31,10 @@ input 0.1 ns after the rising edge and samples outputs 0.1 ns before it.
      - 27 of 30
      - 19 of 20
      - PASS
+   * - Same bench, final RTL (commit 1faa98b)
+     - 27 of 30
+     - 19 of 20
+     - PASS
 
 New checks that caught the first run's survivors: the data outputs hold
 between transfers (``rel_data`` bit cleared between beats), a dense window
@@ -70,9 +74,13 @@ Top
      - 23 of 30
      - 15 of 20
      - FAIL
-   * - Bench with the stimulus below
+   * - Bench with the stimulus below, RTL before the top's timing changes
      - 28 of 30
      - 15 of 20
+     - PASS
+   * - Same bench, final RTL (commit 1faa98b)
+     - 27 of 30
+     - 16 of 20
      - PASS
 
 Stimulus added for the first run's survivors: both release ports ready a
@@ -87,13 +95,26 @@ fragments), SA commands while an input queue is full (a lost command grant) and
 ageing at a long interval after a core reset (a bit of the ageing timer's reset
 value).
 
-Survivors left, with no visible effect: the context memory's enable stuck at 1
-(reads in idle cycles whose data nothing samples), ``free_row_any`` stuck at 1
-(a free row always exists, as above), the row arbiter's ``owner`` bit (read
-only while locked, and every lock loads the same lane), a ``command_wait``
-compare stuck at 1 (the compare is implied wherever that branch is reached) and
-``sequence_reach`` loaded in rounds with no test (used only after a round that
-loads it again). Two survivors of the last top run were not analysed: a lost
-first-slot write of the rewritten slice input queue, and the SA command grant
-lost from the completion slot, which the bench caught on the earlier netlist
-but not on the final RTL. Both stand as open items until a test catches them.
+The final RTL (commit 1faa98b, run by ``make test``) gives 27 of 30 and 16
+of 20 at the top, and 27 of 30 and 19 of 20 at the slice with the same four
+slice survivors as above. The top's survivors on the final RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - State
+   * - Context memory enable stuck at 1
+     - No visible effect: reads in idle cycles whose data nothing samples
+   * - ``sequence_reach`` loaded in rounds with no test
+     - No visible effect: it is used only after a round that loads it again
+   * - ``free_row_any`` stuck at 1
+     - No visible effect: the 32-entry reserve leaves a free context row at all times
+   * - Row arbiter ``out_grant[1]`` stuck at 1 in the ``owner`` update
+     - No visible effect: ``owner`` is read only while locked, and every lock loads the same lane
+   * - ``command_wait`` compare stuck at 1
+     - No visible effect: the compare holds wherever that branch is reached
+   * - Re-entry queue ``next_select[0]`` stuck at 0
+     - Open: not analysed yet
+   * - SA command grant lost from the completion slot
+     - Open: the bench caught it on an earlier netlist but not on the final RTL

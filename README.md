@@ -39,7 +39,7 @@ is in `runs/runs.csv`, and the runs that decided something have a record in
 | Top floorplan | channels at most 12 um, keep-out of one fifth of the width | channels 10.0 and 10.3 um, keep-out 167.7 um square | top floorplan check |
 | Slice size (estimate 28,000) | planned | 55,352 cells synthesized | `slice_synth_r5` |
 | Top's own size (estimate 18,000) | planned | 48,544 cells synthesized | `top-synth-5` |
-| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19, top 28 and 15 | `runs/mutants.rst` |
+| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19, top 27 and 16 | `make test` (`runs/mutants.rst`) |
 | Clock tree, routing, hold, IR drop, DRC, LVS, scan chains | sign-off limits | not run | |
 
 Closed: the specification, interface and review table; the reference model
