@@ -1278,7 +1278,8 @@ since the commit of its placement run.
      - 47 of 47 checks pass. ``signoff --early`` gives SIGNOFF PARTIAL with
        no failure.
    * - Top synthesis (``make top-synth``)
-     - 48,090 cells of its own, SLVT 12.1%, register copies kept
+     - 48,544 cells of its own, SLVT 15.0%, register copies kept (run
+       top-synth-5)
    * - Top floorplan (``make top-floorplan``, ``make floorplan-check-top``)
      - Outline 838.512 x 537.300 um and keep-out 167.702 um, from the slice
        abstract of the placed slice. The check passes.
@@ -1286,8 +1287,10 @@ since the commit of its placement run.
        place`` in its own build folder)
      - WNS +15.2 ps, TNS 0 at the slow corner with an ideal clock. Estimate
        (development slice views of the planned size).
-   * - Top placement with the abstract of the placed slice
-     - Not finished on the final RTL
+   * - Top placement with the abstract of the placed slice (run top-place-7)
+     - WNS -768.9 ps, TNS -19.3 ns at the slow corner with an ideal clock.
+       The release buffers of the south slices and the counter read span the
+       larger die in one cycle; the run record gives the path
 
 These have not been run: clock tree synthesis, routing, static timing with
 parasitics, IR drop, DRC, LVS, scan stitching and the scan shift simulation,

@@ -22,3 +22,4 @@ slice_synth_r5,rfe_slice,synthesis,,,,,,8176.0,55352,881bcd4
 slice_place_r7,rfe_slice,detailed placement,2.7,0.0,-12.6,,,9126.2,54921,881bcd4
 top-place-6,rfe_top,detailed placement,15.2,0,,,,,,8585620
 top-synth-5,rfe_top,synthesis,,,,,,,48544,a17ca72
+top-place-7,rfe_top,detailed placement,-768.9,-19278.4,20.5,,,,,a17ca72

@@ -10,21 +10,24 @@ Eight identical hardened slices (`rfe_slice`, six SRAMs each) sit under the
 top level `rfe_top`. The design is built in ASAP7 at 870 MHz (1.149 ns) and is
 to reach 900 MHz (1.111 ns) by timing ECO.
 
-<img src="doc/images/rfe_slice_placed.png" alt="Placed rfe_slice: three columns of memories at the far edge, logic toward the pin edge" width="300">
+<img src="doc/images/rfe_top_placed.png" alt="Placed rfe_top: two rows of four slices, strips around them, the keep-out at the south-east corner" width="480">
 
-*The placed slice (run `slice_place_r7`, commit 881bcd4): the window and
-high-water memories at the west edge, window-high and reorder in the middle,
-context and fragment at the east edge, every signal pin on the south edge.
-Made by `scripts/layout_picture.tcl`.*
+*The placed top (run `top-place-7`, commit a17ca72): two rows of four slices
+with the north row mirrored, the west, south and north strips, the routing
+column and east strip, and the keep-out at the south-east corner. The placed
+slice is in `doc/images/rfe_slice_placed.png`. Both pictures are made by
+`scripts/layout_picture.tcl`.*
 
 ## Status
 
 Nothing is signed off yet. The RTL, both testbenches, the models and the
-constraints are complete, and both levels are placed; clock trees, routing,
-GDS and the full sign-off run are the next work.
-Figures come from commit 1faa98b unless the row names another run; each run
-is in `runs/runs.csv`, and the runs that decided something have a record in
-`runs/`.
+constraints are complete, and both levels are placed. The slice meets the
+placement timing target; the top does not yet with the real slice abstract
+(`runs/top-place-7.rst` gives the cause). Clock trees, routing, GDS and the
+full sign-off run are the next work. Bench and mutation figures come from
+commit 1faa98b (the RTL has not changed since), flow figures from the run
+named in each row; every run is in `runs/runs.csv`, and the runs that decided
+something have a record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,7 +35,7 @@ is in `runs/runs.csv`, and the runs that decided something have a record in
 | Block throughput | 2 descriptors per cycle (bench fails below 1.995) | 2.0000 | `rfe_top_tb +test=workload` |
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency` |
 | Slice timing, 870 MHz | slow corner, within 57 ps at placement | +2.7 ps placed, ideal clock | `slice_place_r7` |
-| Top timing, 870 MHz | slow corner, within 57 ps at placement | +15.2 ps placed with the development slice views | `top-place-6` |
+| Top timing, 870 MHz | slow corner, within 57 ps at placement | -768.9 ps placed with the slice abstract (missed); +15.2 ps with the planned-size development views | `top-place-7`, `top-place-6` |
 | 900 MHz by ECO | signed off at 1.111 ns | not started | |
 | SLVT share | at most 25% per level | slice 6.9% placed, top 15.0% synthesized | `slice_place_r7`, `top-synth-5` |
 | Slice outline | 1:1.4, 53% utilization, M1 to M6 | 145.2 x 203.0 um, 54.1% placed | `slice_place_r7` |
@@ -45,10 +48,11 @@ is in `runs/runs.csv`, and the runs that decided something have a record in
 Closed: the specification, interface and review table; the reference model
 and the Murphi models; the whole RTL of both levels; both testbenches with
 their runs passing and their mutation checks met; constraints of both levels
-in both modes, passing `signoff --early`; synthesis and placement of both
-levels within the placement timing target.
+in both modes, passing `signoff --early`; synthesis of both levels; placement
+of the slice within the placement timing target.
 
-Open: scan stitching and the shift simulation, clock trees, routing, GDS, hand-off
+Open: the top's placed timing with the real slice abstract (-768.9 ps), scan
+stitching and the shift simulation, clock trees, routing, GDS, hand-off
 views, static IR drop, the full `signoff` run at both levels, coverage and
 RTL freeze, flat timing, and the 900 MHz ECO. The slice and the top's own logic are
 about twice the plan's estimates, mostly because the review's fixes put a
