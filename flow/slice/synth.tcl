@@ -5,6 +5,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map the flip-flop arrays (the queues' entries) to registers word by word
+# before the generic flow can merge their words into wide ones: each register
+# then keeps its RTL name, entry[i][bit], which the rtl check of sign-off
+# matches (run slice_route_r4: 512 registers unmatched after widening).
+yosys proc
+opt_clean
+memory -nowiden
+
 # Elaborate and optimize flat
 set synth_args [env_var_or_empty SYNTH_ARGS]
 synth -flatten -run :fine {*}$synth_args

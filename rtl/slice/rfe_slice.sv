@@ -691,9 +691,21 @@ module rfe_slice #(
     .rdata   (reorder_rdata)
   );
 
+  // The contracts hold once the registered reset has been sampled low at an
+  // edge, which resets every register that they read. From a random start the
+  // counts are arbitrary until then. The flag feeds only the assertions, so
+  // synthesis removes it.
+  logic contracts_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      contracts_armed <= 1'b1;
+    end
+  end
+
   // Check the credit contracts and the test of every tested operation
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && contracts_armed) begin
       assert (input_count <= (INQ_INDEX + 1)'(INQ_DEPTH));
       assert (completion_count <= (CPLQ_INDEX + 1)'(CPLQ_DEPTH));
       assert (test_valid == (cycle0 && test_request));
