@@ -108,14 +108,25 @@ proc pin_x {slice pin} {
     return [ord::dbu_to_microns [[$iterm getBBox] xCenter]]
 }
 
-# Keep the release merge, slice buffers included, in the middle of the north strip beside
-# the release pins. Each slice's pin register stays at its pins and takes the wire over the
-# slices in a cycle of its own, so no decision of the merge crosses a slice.
+# Keep the release merge in the north strip. Each slice's pin register stays at its pins and
+# takes the wire over the slices in a cycle of its own, so no decision of the merge crosses a
+# slice. A column's merge (the buffers of its south and north slice and the column's lane)
+# stands above its column, and only the four lanes go on to the port arbiter and the port
+# buffers in the middle, beside the release pins. With the whole merge in the middle, all eight
+# slices' 80-bit release words met at one spot of the strip, and global routing overflowed
+# there by about 14,000 tracks although the cells filled only a quarter of it (run top-route-3).
 set core [[ord::get_db_block] getCoreArea]
+set core_north [ord::dbu_to_microns [$core yMax]]
 set middle [expr {([pin_x u_slice_5 rel_valid] + [pin_x u_slice_6 rel_valid]) / 2.0}]
-# Packed at 91% (a tenth to spare), the merge's 2,338 flip-flops left global routing an overflow
-# of up to 12 tracks a tile over the box (run top-route-2): pack them at half the box's width.
-set packed [pack $middle [ord::dbu_to_microns [$core yMax]] -40 {u_release_merge.*} {u_release_merge.pin_*} 2.0]
+set packed {}
+for {set c 0} {$c < 4} {incr c} {
+    set north [expr {$c + 4}]
+    lappend packed {*}[pack [pin_x u_slice_$north rel_valid] $core_north -40 \
+        [list "u_release_merge.g_slice\\\[$c\\\].*" "u_release_merge.g_slice\\\[$north\\\].*" \
+              "u_release_merge.g_column\\\[$c\\\].*"] {} 2.0]
+}
+lappend packed {*}[pack $middle $core_north -40 {u_release_merge.*} \
+    {u_release_merge.pin_* u_release_merge.g_slice* u_release_merge.g_column*} 2.0]
 
 # Keep the counters, their read, the readiness gather and the APB side at the south end of
 # the west strip, beside the APB pins, where the counter read's select and result stay short
