@@ -3,15 +3,16 @@ include = "signoff/rfe_slice.limits.toml"
 design = "designs/rfe_slice.json"
 patience = 3
 
-# The database to judge: the final one, or an earlier stage by -D odb=PATH while the final one
-# is not built
+# The database and GDS to judge: the final ones, or others by -D odb=PATH -D gds=PATH (an
+# earlier stage while the final one is not built, or a build folder of its own)
 [vars]
 odb = "build/rfe_slice/final/rfe_slice.odb"
+gds = "build/rfe_slice/final/rfe_slice.gds"
 
 [files]
 synth = "build/rfe_slice/synth/rfe_slice.v"
 odb = "$odb"
-gds = "build/rfe_slice/final/rfe_slice.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"

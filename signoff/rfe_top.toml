@@ -3,16 +3,19 @@ include = ["signoff/rfe_top.limits.toml", "signoff/rfe_top.bumps.toml"]
 design = "designs/rfe_top.json"
 patience = 4
 
-# The database to judge: the final one, or an earlier stage by -D odb=PATH while the final one
-# is not built
+# The database and GDS to judge: the final ones, or others by -D odb=PATH -D gds=PATH (an
+# earlier stage while the final one is not built), with the slice's views and GDS from
+# -D slice_views=DIR -D slice_gds=PATH
 [vars]
 odb = "build/rfe_top/final/rfe_top.odb"
+gds = "build/rfe_top/final/rfe_top.gds"
 slice_views = "build/rfe_slice/views"
+slice_gds = "build/rfe_slice/final/rfe_slice.gds"
 
 [files]
 synth = "build/rfe_top/synth/rfe_top.v"
 odb = "$odb"
-gds = "build/rfe_top/final/rfe_top.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +28,7 @@ sdc = ["constraints/rfe_top.shift.sdc"]
 [[macro]]
 name = "rfe_slice"
 lef = "$slice_views/rfe_slice.lef"
-gds = "build/rfe_slice/final/rfe_slice.gds"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/rfe_slice_slow.lib", typical = "$slice_views/rfe_slice_typical.lib", fast = "$slice_views/rfe_slice_fast.lib" }
 
 [[macro]]

@@ -6,12 +6,26 @@ if {![grt::have_routes]} {
     error "the database has no global routes"
 }
 
-# Route with a fixed seed, so that runs at one thread count repeat
+# Write the database after every pass of the router, so that a run stopped between passes
+# leaves its last routing (the router writes nothing else until it ends). The first three passes
+# of run slice_route_r6 took about an hour each on 12 threads.
+set snapshots $build/droute_snapshots
+file mkdir $snapshots
+detailed_route_debug -snapshot_dir $snapshots
+set_debug_level DRT snapshot 1
+
+# Route with a fixed seed, so that runs at one thread count repeat. DROUTE_END_ITER stops the
+# router after that pass (0 is the first), with its violations left in: the database then
+# equals the snapshot of that pass.
+set end_iter $::env(ROUTE_ITERATIONS)
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    set end_iter $::env(DROUTE_END_ITER)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
     -output_drc $build/reports/5_2_route_drc.rpt \
     -output_maze $build/reports/5_2_maze.log \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter $end_iter \
     -or_seed 1 \
     -drc_report_iter_step 5 \
     -verbose 1

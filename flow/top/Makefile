@@ -96,12 +96,15 @@ ci: check
 # Make the slice abstract from its placed database, for use before the slice flow writes its views.
 # Each corner is written in a session of its own, from the slice SDC without set_driving_cell.
 SLICE_DB ?= $(REPO_DIR)/build/rfe_slice/3_2_placed.odb
+# 1 for a slice database after its clock tree (4_1_cts and later)
+SLICE_CLOCK_BUILT ?= 0
 OWN_SLICE_VIEWS := $(BUILD_DIR)/slice_views
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_DB)
 	mkdir -p $(OWN_SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  FLOW_HOME=$(FLOW_HOME) SLICE_DB=$(SLICE_DB) SLICE_CORNER=$$corner OUT_DIR=$(OWN_SLICE_VIEWS) \
+	    SLICE_CLOCK_BUILT=$(SLICE_CLOCK_BUILT) \
 	    SLICE_SDC=$(REPO_DIR)/constraints/rfe_slice.func.sdc \
 	    $(OPENROAD) $(FLOW_DIR)/slice_abstract.tcl 2>&1 | tee $(OWN_SLICE_VIEWS)/$$corner.log || exit 1; \
 	done

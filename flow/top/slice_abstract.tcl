@@ -28,6 +28,11 @@ while {[gets $source_sdc line] >= 0} {
 }
 close $source_sdc
 close $stripped
+# A database after the tree is timed with its propagated clock, so that the view carries the
+# slice's clock latency, to which the top balances its own tree
+if {[info exists ::env(SLICE_CLOCK_BUILT)] && $::env(SLICE_CLOCK_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $stripped_sdc
 
 # Estimate the wires and write the views
