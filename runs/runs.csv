@@ -43,3 +43,11 @@ top-route-3,rfe_top,shift-mode hold repair,,,10.06,,,,,70bb86a
 top-route-3,rfe_top,global route (scratch: one extra iteration),,,,57520,,,,70bb86a
 slice_route_r5,rfe_slice,detailed placement (density target 0.50; run continuing at the end of the session),5.9,0.0,-9.8,,,,,df1813c
 slice_route_r5,rfe_slice,repair after the tree (both modes; shift hold +5.1),0.3,0.0,3.0,,,,,df1813c
+slice_route_r6,rfe_slice,synthesis (queue arrays mapped word by word),,,,,,,55689,2d1740b
+slice_route_r6,rfe_slice,detailed placement,0.7,0.0,-11.6,,,,,2d1740b
+slice_route_r6,rfe_slice,repair after the tree (shift hold +5.0),-0.1,-0.1,4.6,,,,,2d1740b
+slice_route_r6,rfe_slice,global route,0.0,0.0,3.3,0,,10420.7,64421,2d1740b
+slice_route_r6,rfe_slice,detailed route (first pass; stopped in the second to add per-pass snapshots),,,,,19019,,,2d1740b
+top-route-4,rfe_top,detailed placement (placed-slice views),12.11,0.00,20.78,,,,,32a1984
+top-route-4,rfe_top,global route probe of the placement (one extra iteration),,,,9040,,,,32a1984
+top-route-5,rfe_top,detailed placement (views of the slice's global-route database),15.06,0.00,20.63,,,,,ddb9fc7

@@ -3,8 +3,17 @@
 source $::env(PROJECT_ROOT)/flow/slice/setup.tcl
 load_stage 5_2_eco
 
-# Fill the rows with decap and filler cells
-filler_placement $::env(FILL_MASTERS)
+# Fill the rows with decap and filler cells. The placer fills each gap with cells of its
+# neighbours' implant, so every master is given in its SLVT twin too (with LVT fill alone it
+# stopped with DPL-0050, no fillers for SLVTN).
+set fill_masters {}
+foreach master $::env(FILL_MASTERS) {
+    lappend fill_masters $master
+    if {[regsub {_L$} $master {_SL} twin]} {
+        lappend fill_masters $twin
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies

@@ -6,10 +6,22 @@ if {![grt::have_routes]} {
     error "the database has no global routes"
 }
 
+# Write the database after every pass (drt_iterN.odb), so that a run stopped between passes
+# leaves its last routing. DROUTE_END_ITER ends the router after that pass (0 is the first),
+# with its violations left in.
+set snapshots $::env(PNR_DIR)/droute_snapshots
+file mkdir $snapshots
+detailed_route_debug -snapshot_dir $snapshots
+set_debug_level DRT snapshot 1
+set end_iter 64
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    set end_iter $::env(DROUTE_END_ITER)
+}
+
 set_routing_layers -signal M2-M7
 detailed_route \
     -output_drc $::env(PNR_DIR)/5_2_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iter \
     -or_seed 1 \
     -drc_report_iter_step 5 \
     -verbose 1
