@@ -1298,6 +1298,23 @@ in its commit message, and CI runs the coverage check of both levels on
 every landing. The layout runs to GDS in ``runs/`` start from the netlists
 synthesized from this RTL.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2d1740b
+     - The slice's credit assertions (Check the credit contracts) are armed
+       only once the registered reset has been sampled low, by a flag that
+       only the assertions read (synthesis removes it). No gate changes.
+     - Failing test: the top's gate-level simulation failed all 22 runs on
+       these assertions, which fired on the first clock edge from random
+       and all-ones starts (run top-route-3).
+
 Verification status
 -------------------
 

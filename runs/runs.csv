@@ -48,6 +48,15 @@ slice_route_r6,rfe_slice,detailed placement,0.7,0.0,-11.6,,,,,2d1740b
 slice_route_r6,rfe_slice,repair after the tree (shift hold +5.0),-0.1,-0.1,4.6,,,,,2d1740b
 slice_route_r6,rfe_slice,global route,0.0,0.0,3.3,0,,10420.7,64421,2d1740b
 slice_route_r6,rfe_slice,detailed route (first pass; stopped in the second to add per-pass snapshots),,,,,19019,,,2d1740b
+slice_route_r6,rfe_slice,detailed route (second try: first pass; its snapshot taken to GDS without the ECO stage),,,,,19019,,,ddb9fc7
+slice_route_r6,rfe_slice,sign-off on the first routed database (extracted; routing check violations),-12.9,,-2.2,,11318,10420.7,64421,f84cab3
 top-route-4,rfe_top,detailed placement (placed-slice views),12.11,0.00,20.78,,,,,32a1984
 top-route-4,rfe_top,global route probe of the placement (one extra iteration),,,,9040,,,,32a1984
 top-route-5,rfe_top,detailed placement (views of the slice's global-route database),15.06,0.00,20.63,,,,,ddb9fc7
+top-route-5,rfe_top,global route probe of the placement (one extra iteration),,,,11588,,,,ddb9fc7
+top-route-5,rfe_top,repair after the tree,-58.13,-14562.04,1.69,,,,,ddb9fc7
+top-route-5,rfe_top,shift-mode hold repair,,,10.04,,,,,ddb9fc7
+top-route-5,rfe_top,global route probe after the tree and repair (one extra iteration),,,,27722,,,,ddb9fc7
+top-route-5,rfe_top,global route (30 extra iterations; stage stopped on GRT-0116),,,,68,,,,ddb9fc7
+top-route-6,rfe_top,detailed placement (row strips 80 um high),17.92,0.00,20.76,,,,,not committed
+top-route-6,rfe_top,global route probe of the placement (one extra iteration),,,,8746,,,,not committed

@@ -40,9 +40,13 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# Route globally and report congestion
+# Route globally and report congestion. With the release merge by column, 30 extra iterations
+# took the overflow down to 68 tracks and the stage then stopped (GRT-0116, run top-route-5),
+# so the router gets 50, and what overflow is left is reported and goes on to detailed routing,
+# which sign-off's routing check judges.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(PNR_DIR)/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $::env(PNR_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

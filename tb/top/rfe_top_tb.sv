@@ -331,6 +331,9 @@ module rfe_top_tb;
 
   // Core reset tracking
   bit quiet = 1'b1;
+  // Set from power-up until the first sweep ends: no descriptor is in flight then, so a beat at
+  // the ports before the reset has acted is left unjudged (a random start can show one)
+  bit power_grace = 1'b1;
   longint quiet_from = 8;
   bit flush_pending = 1'b0;
   longint deassert_cycle = -1;
@@ -1196,6 +1199,7 @@ module rfe_top_tb;
       end
       if (ready_first[0] >= 0 && ready_first[1] >= 0) begin
         quiet = 1'b0;
+        power_grace = 1'b0;
         sweep_seen = 1'b1;
         sweep_end_cycle = cycle;
         dsp_limit = dsp_credits_reg;
@@ -1230,12 +1234,14 @@ module rfe_top_tb;
 
     // Dispatch beats
     for (int p = 0; p < 2; p++) begin
-      if (dsp_valid[p] && !(quiet && cycle >= quiet_from)) check_dispatch_beat(p, dsp_data[p]);
+      if (dsp_valid[p] && !(quiet && (cycle >= quiet_from || power_grace))) check_dispatch_beat(p, dsp_data[p]);
     end
 
     // Release beats
     for (int p = 0; p < 2; p++) begin
-      if (rel_valid[p] && rel_ready[p] && !(quiet && cycle >= quiet_from)) check_release_beat(p, rel_data[p]);
+      if (rel_valid[p] && rel_ready[p] && !(quiet && (cycle >= quiet_from || power_grace))) begin
+        check_release_beat(p, rel_data[p]);
+      end
     end
 
     // A slice that holds buffers must release one within starve_limit cycles
@@ -1600,6 +1606,7 @@ module rfe_top_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     quiet = 1'b1;
+    power_grace = 1'b1;
     quiet_from = 8;
     ready_first[0] = -1;
     ready_first[1] = -1;
