@@ -96,3 +96,28 @@ routing check judges the wires. Run top-route-5's stage was restarted from
 its ``4_3_shift_hold`` database with this on six threads. The row merges of
 the dispatch merge need a placement of their own, as the release merge got;
 that also bears on the setup miss above.
+
+Gate-level simulation of the top
+--------------------------------
+
+``signoff run signoff/rfe_top.toml --only gatesim`` on run top-route-5's
+``4_3_shift_hold`` database (the nets that share a clock buffer's name
+renamed as ``5_3_fill.tcl`` renames them, in a scratch copy) with the trial
+views, after the slice's assertion change of commit 2d1740b: the slice's
+assertions no longer fired, and every run then failed in the bench::
+
+    fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL, after:
+      ERROR [cycle 1] release 0: unknown handle 2694816
+    fail final/test=workload: ... ERROR [cycle 0] dispatch 1: unknown handle 3029565
+
+From a random start the merges' port registers show a beat before the core
+reset has reached them, and the bench judged beats during power-up. The bench
+now leaves the ports' beats unjudged from power-up until the first sweep has
+ended (commit 69f50c0; it still requires the ports to be quiet from the
+eighth cycle of the reset on). Rerun on the same database::
+
+    FAIL  gatesim      22 of 23 items passed, 324 s
+            fail pending/*: nothing fails under the pending row rfe_top:gatesim: remove the row
+
+All 22 runs pass, on the synthesized netlist and on this database's netlist
+(not yet a final one); the pending row is removed.

@@ -21,86 +21,89 @@ which run slice_route_r4 routed in detail); the placed pictures of both levels a
 `doc/images/rfe_top_placed.png` and `doc/images/rfe_slice_placed.png`. All
 are made by `scripts/layout_picture.tcl`.*
 
+<img src="doc/images/rfe_slice_routed.png" alt="rfe_slice after the router's first pass: six memories in three columns, the cells between them, the pins on the south edge" width="320">
+
+*The slice's first routed database (run `slice_route_r6`, the router's first
+pass, with fill; commit f84cab3): the memories in three columns from the far
+edge, the pins along the south edge.*
+
 ## Status
 
 Nothing is signed off yet. The RTL is frozen at commit 01cbaf0 (see the
-specification, RTL freeze); from then on an RTL change needs a reason from a
-report, a review or a failing test. Both levels are placed within the
-placement timing target against the real slice abstract, have their scan
-chains stitched and simulated, their own clock trees and timing repair in
-both modes. Neither level is routed in detail yet: the slice's detailed
-routing needs about four hours for its first three passes (run
-slice_route_r4: 21,430, 3,082 and 2,197 violations) and did not end in the
-session, and the top's global routing still had overflow in the north strip
-(run top-route-3), after its M7 over the slices had been opened
-(run top-route-2). So there is no GDS yet, and the first full `signoff` runs
-of both levels judged the last databases before detailed routing (the
-slice's global-route database, the top's database after repair; table
-below). Every miss stands in `signoff/pending` with its figure and cause.
-Function figures come from commit 563375b (the RTL of commit 01cbaf0), flow
-figures from the run named in each row; every run is in `runs/runs.csv`, and
-the runs that decided something have a record in `runs/`.
+specification, RTL freeze), with one change after it, 2d1740b, whose reason
+was a failing test (the slice's credit assertions, which the top's
+gate-level runs tripped before reset). The slice has been routed for the
+first time and taken to GDS, and judged by a full `signoff` run: its
+router's first pass only, since that pass takes an hour on 12 threads and
+the later ones longer (run slice_route_r6). The top is placed, has its
+scan chains, clock tree and repair in both modes; its global routing came
+within 68 tracks of no overflow and it is not routed in detail. Every miss
+stands in `signoff/pending` with its figure and cause.
+
+Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
+benches were rerun on 2d1740b and pass), flow figures from the run named in
+each row, at the commit that `runs/runs.csv` gives for it; the runs that
+decided something have a record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice intake | one packet per 3.0 cycles, any SA mix | 3.000 (one SA, two SAs, random) | `rfe_slice_tb +test=one_sa`, `two_sa`, `random_sa` |
 | Block throughput | 2 descriptors per cycle (bench fails below 1.995) | 2.0000 | `rfe_top_tb +test=workload` |
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency` |
-| Slice timing, 870 MHz, placed | slow corner, within 57 ps at placement | +2.7 ps, ideal clock | `slice_place_r7` |
-| Slice timing, 870 MHz, after the tree and global route | slow corner setup, fast corner hold, estimated parasitics | setup +0.7 ps, hold +5.0 ps; shift mode setup +579.5 ps, hold +5.1 ps | `slice_route_r2` |
-| Slice clock tree | sign-off limits | skew 75.7 ps, insertion 292 to 368 ps (mean 331), port registers 297 to 362 ps | `slice_route_r2`, `make clock-slice` |
-| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +13.1 ps, ideal clock, placed-slice abstract | `top-place-10` |
-| Top clock tree | sign-off limits | skew 118 ps, insertion 838 to 956 ps, slices' registers 2 to 20 ps after the top's, worst clock slew 40 ps (`top-cts-1`); on the placement of `top-route-3` the top's flip-flops are clocked 902 to 1,029 ps (estimates, trial slice views, placement parasitics) | `top-cts-1`, `top-route-3` |
-| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | placed +16.5 ps; after the tree and repair setup -11.3 ps (TNS -71.9 ps), hold -1.7 ps; shift-mode hold +10.1 ps | `top-route-3` |
+| Slice timing, 870 MHz, placed | slow corner, within 57 ps at placement | +0.7 ps, ideal clock | `slice_route_r6` |
+| Slice timing after the tree and global route | slow corner setup, fast corner hold, estimated parasitics | setup 0.0 ps, hold +3.3 ps; shift mode hold +5.0 ps | `slice_route_r6` |
+| Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | setup -12.9 ps (slow, 1 endpoint), hold -2.2 ps (fast, 4 endpoints); the ECO stage did not run on this database | `slice_route_r6` |
+| Slice clock tree | sign-off limits | skew 61 ps, port skew 34 ps, latency 313 ps (sign-off, slow corner); clock-pin slew 103.7 ps on 9 pins, limit 60 (own script after global route: registers 307 to 365 ps, port registers 319 to 359 ps) | `slice_route_r6`, `make clock-slice` |
+| Slice power and IR drop | IR drop at most 1% | 39.9 mW on the workload (memories 30.0 mW); static drop 0.58% (4.0 mV) | `slice_route_r6` (sign-off) |
+| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +15.06 ps, ideal clock, trial slice views with the slice's clock latency | `top-route-5` |
+| Top clock tree | sign-off limits | skew 118 ps, insertion 838 to 956 ps, slices' registers 2 to 20 ps after the top's, worst clock slew 40 ps (`top-cts-1`); branches balanced to 990.7 ps in `top-route-5` | `top-cts-1`, `top-route-5` |
+| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -58.1 ps (TNS -14.6 ns; the dispatch merge's row arbitration into its lanes), hold +1.7 ps; shift-mode hold +10.0 ps | `top-route-5` |
 | 900 MHz by ECO | signed off at 1.111 ns | not started | |
-| SLVT share | at most 25% per level | slice 6.9% placed, 11.8% after the tree, repair and global route; top 14.1% synthesized | `slice_place_r7`, `slice_route_r4`, `top-synth-7` |
-| Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,471 um2), core 28,724 um2; utilization 54.1% placed, 58.5% after the tree, repair and global route (63,820 cells) | `slice_place_r7`, `slice_route_r4` (`make -C flow/slice measure`) |
+| SLVT share | at most 25% per level | slice 12.1% after global route; top 14.1% synthesized | `slice_route_r6`, `top-synth-7` |
+| Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,472 um2), core 28,724 um2; utilization 58.6% after global route (64,421 cells) | `slice_route_r6` (`make -C flow/slice measure`, sign-off) |
 | Top floorplan | channels at most 12 um, keep-out of one fifth of the width | die 838.512 x 537.300 um (450,532 um2), channels 10.0 and 10.3 um, keep-out 167.7 um square; utilization of the core 58.6% (cells, taps and slices), of the rows 7.5% (63,898 own cells after repair) | top floorplan check, `top-route-3` (`make -C flow/top measure`) |
-| Slice size (estimate 28,000) | planned | 55,352 cells synthesized | `slice_synth_r5` |
-| Top's own size (estimate 18,000) | planned | 48,742 cells synthesized | `top-synth-7` |
-| Coverage | 90% of lines and branches per level | slice 100% and 100%, top 99.73% and 99.68% | `make coverage-slice`, `make coverage-top` |
-| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19, top 27 and 16 | `make test` (`runs/mutants.rst`) |
+| Slice size (estimate 28,000) | planned | 55,689 cells synthesized | `slice_route_r6` |
+| Top's own size (estimate 18,000) | planned | 48,750 cells synthesized | `top-route-4` |
+| Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r6`), top 99.73% and 99.68% | `make coverage-slice`, `make coverage-top` |
+| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off, `slice_route_r6`), top 27 and 16 | `make test` (`runs/mutants.rst`) |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (routed netlist); top 22 of 22 on the database after repair | `slice_route_r6`, `top-route-5` (`runs/top-route-4.rst`) |
 | Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
 | Four-state reset | no unknown control output after reset | passes at both levels | `make xsim-slice`, `make xsim-top` |
-| Slice detailed routing | no violation | 2,197 violations after the third of up to 64 passes; not finished (about four hours for three passes on 12 threads) | `slice_route_r4` |
-| Top global routing | no overflow | 57,520 tracks of overflow after one extra iteration in a scratch session, mostly horizontal in the north strip at the release merge; the stage's own run had not ended | `top-route-2`, `top-route-3` |
-| First full `signoff` run, slice (global-route database) | SIGNOFF PASS | pass: lock, design, size, bench, coverage, mutants, structure, equiv, crossings, grid, placement, antenna (the kit has no antenna rules); miss: rtl (512 queue registers renamed by synthesis); cannot run without routed wires: parasitics and every timing check, power, IR; no GDS: drc, lvs | `signoff run signoff/rfe_slice.toml -D odb=build/rfe_slice/5_1_groute.odb` |
-| First full `signoff` run, top (database after repair) | SIGNOFF PASS | pass: lock, design, size, bench, coverage, mutants, goals, structure, placement, macros, antenna; then crossings, equiv and rtl with the settings added after it (rtl: 1,325 of 48,541 compare points rest on 20,000 random cycles, not on proof); miss: gatesim (the slice RTL's credit assertions fire on the first edge from a random start), grid (29,032 supply pins of the tree's and repair's cells, which global routing's stage connects); cannot run without routed wires: parasitics and every timing check, power, IR; no GDS: drc, lvs, levels | `signoff run signoff/rfe_top.toml -D odb=... -D slice_views=build/trial_views` (`runs/top-route-3.rst`) |
-| DRC, LVS, IR drop, flat timing | sign-off limits | not run: no routed database at either level | |
+| Slice detailed routing | no violation | first pass only: 19,019 router markers; sign-off's routing check 11,318, DRC 341 markers in 63 of 315 windows, LVS 1,012 shorts | `slice_route_r6` |
+| Top global routing | no overflow | 68 tracks after 30 extra iterations (the stage stopped); 27,722 in a one-iteration probe after repair, next to the slices' pin edges where the dispatch merge's row merges stand | `top-route-5` (`runs/top-route-4.rst`) |
+| Full `signoff` run, slice (first routed database) | SIGNOFF PASS | 14 passed: lock, design, size, structure, equiv, placement, grid, coverage, bench, macros, crossings, gatesim, mutants, goals; rtl, power, IR, corners, parasitics, sdc, constrained and exceptions met (their pending rows were removed after this run); open: routing, drc, lvs, slack, clocks, electrical | `signoff run signoff/rfe_slice.toml -D odb=build/rfe_slice_cut0/final/rfe_slice.odb -D gds=...` (`runs/slice_route_r6.rst`) |
+| Full `signoff` run, top (database after repair) | SIGNOFF PASS | last full run in `top-route-3`; this session's run of gatesim alone passes 22 of 22; no routed database | `runs/top-route-3.rst`, `runs/top-route-4.rst` |
+| Top DRC, LVS, IR drop, flat timing | sign-off limits | not run: the top is not routed | |
 
 Closed: the specification, interface and review table; the reference model
-and the Murphi models; the whole RTL of both levels, frozen at commit
-01cbaf0; both testbenches with their runs passing, coverage above 90% and
-their mutation checks met; constraints of both levels in both modes, passing
-`signoff --early`; synthesis and placement of both levels within the
-placement timing target; scan stitching of both levels, with the chains of
-both levels simulated; sign-off's structure and crossings checks at both
-levels and its equivalence check (final against synthesized netlist) on the
-latest databases.
+and the Murphi models; the whole RTL of both levels, frozen; both
+testbenches with their runs passing, coverage above 90% and their mutation
+checks met; constraints of both levels in both modes, passing `signoff
+--early`; synthesis and placement of both levels within the placement
+timing target; scan stitching of both levels, with the chains of both
+levels simulated; gate-level simulation of both levels; sign-off's
+structure, crossings, equivalence and rtl checks; the slice's power, IR
+drop, parasitics, corners and constraint checks on its first routed
+database.
 
-Open: the slice's detailed routing (2,197 violations after three passes,
-about four hours on 12 threads; the markers' places are still to be read;
-run slice_route_r5 places the slice at a density target of 0.50 in place of
-0.62: +5.9 ps placed, and after the tree and repair setup +0.3 ps and hold
-+3.0 ps, on estimates; its global routing had not ended) and
-everything after it at both levels: the ECO stage (written, not run),
-fill, GDS, views, extraction, every timing check of `signoff`, DRC, LVS,
-IR drop, power and flat timing. The top's global routing still overflows
-in the north strip where the release merge draws the eight slices' release
-lanes together (`runs/top-route-3.rst`), and its last 11 ps of setup after
-the tree. The top's gate-level simulation fails on the first clock edge from
-random starts: the slice RTL's credit assertions are evaluated before the
-slice has registered its reset (an RTL fix with that failing test as its
-reason). The rtl check cannot match the slice's input and completion queue
-registers, which synthesis maps to wide words under other names; keeping
-their names needs the slice synthesized again. The slice views come from the
-functional constraints, so the top's shift mode cannot time the chain links
-between slices through them. The 900 MHz ECO has not started. The slice and
-the top's own logic are about twice the plan's estimates, mostly because the
-review's fixes put a 256-entry context tag array and deeper queues into
-flip-flops; the specification corrects the planned sizes. The locked
-throughput limit (`bench_descriptors_per_cycle` at least 1.99) is looser than
-the specification's 1.995, which the testbench applies.
+Open: the slice's detailed routing (the router's pace: eleven
+processor-hours for the first pass; the markers' places, the clock nets'
+non-default rule and the reduction of M2 and M3 are to be read, see
+`runs/slice_route_r6.rst`), and with it the slice's routing, DRC, LVS,
+slack, clock slew at nine lockup-latch and clock pins, and electrical misses;
+the ECO stage has not run on a routed database. The top: the dispatch
+merge's row merges need a placement of their own (global-route hotspot and
+the -58 ps setup miss), then detailed routing, fill, GDS, extraction and
+every layout and timing check; flat timing across the hierarchy. The slice
+views come from the functional constraints, so the top's shift mode cannot
+time the chain links between slices through them. The 900 MHz ECO has not
+started. The slice and the top's own logic are about twice the plan's
+estimates, mostly because the review's fixes put a 256-entry context tag
+array and deeper queues into flip-flops; the specification corrects the
+planned sizes. The locked throughput limit (`bench_descriptors_per_cycle` at
+least 1.99) is looser than the specification's 1.995, which the testbench
+applies. Flow stamps chain on the previous stage's input hash, not its
+output: a change of a configuration file re-runs every stage after it.
 
 ## Using the repository
 
@@ -122,7 +125,10 @@ the specification's 1.995, which the testbench applies.
 | `make xsim-slice`, `make xsim-top` | Four-state simulation after reset (Icarus) |
 | `make clock-slice`, `make clock-top`, `make flat-timing` | Clock tree figures of each level and flat timing across the slice boundary |
 | `make signoff` | Both levels to GDS, the project's own checks, then the full `signoff` run of each level |
-| `signoff run signoff/rfe_slice.toml -D odb=PATH` | The sign-off run on an earlier database than the final one (the top also takes `-D slice_views=DIR`); what needs routed wires or a GDS then cannot run |
+| `signoff run signoff/rfe_slice.toml -D odb=PATH -D gds=PATH` | The sign-off run on another database and GDS than the final ones (the top also takes `-D slice_views=DIR -D slice_gds=PATH`); what needs routed wires or a GDS cannot run on an earlier stage |
+| `make -C flow/slice route DROUTE_END_ITER=N` | Stops the slice's detailed routing after pass N (0 is the first), violations left in; every pass also writes `build/rfe_slice/droute_snapshots/drt_iterN.odb` (the top's stage does the same) |
+| `make -C flow/top slice-abstract SLICE_DB=PATH SLICE_CLOCK_BUILT=1 OWN_SLICE_VIEWS=DIR` | Trial slice views from a slice database after its tree, with its clock latency, for the top before the slice's own views exist |
+| `scripts/top/groute_probe.tcl`, `scripts/congestion_bins.py` | One-iteration global-route probe of a top database and the overflow binned in tiles |
 
 The project needs the installed `signoff` command (sign-off checks), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
