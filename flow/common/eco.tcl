@@ -119,8 +119,15 @@ proc eco_buffer_ports {cell} {
         if {![llength $iterms]} {
             continue
         }
-        set first_master [[[lindex $iterms 0] getInst] getMaster]
-        if {[llength $iterms] == 1 && [string match BUF* [$first_master getName]]} {
+        # A port that reaches only buffers already has its own (scan_en's buffer tree: a port
+        # buffer in front of its roots cost 6.6 ns of shift-mode setup, run slice_route_r6)
+        set all_buffers 1
+        foreach iterm $iterms {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set all_buffers 0
+            }
+        }
+        if {$all_buffers} {
             continue
         }
         set box [[lindex [$bterm getBPins] 0] getBBox]

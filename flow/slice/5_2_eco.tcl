@@ -31,7 +31,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 extract_routed
 
-# Ports that the chains drive from a gate or that feed gates get a buffer of their own
+# Ports that the chains drive from a gate or that feed gates get a buffer of their own. The
+# detailed placer's grid must stand first: insert_buffer legalizes the new buffer with it, and
+# on a database read from disk it crashed there (SIGFPE in Opendp::pointOffMacro, first run on
+# a routed slice, run slice_route_r6). check_placement builds the grid and moves nothing.
+check_placement -verbose
 eco_buffer_ports BUFx4_ASAP7_75t_L
 
 # Functional mode: setup at the slow corner, then hold at both

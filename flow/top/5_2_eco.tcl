@@ -37,7 +37,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 extract_routed
 
-# Ports that reach anything but a single buffer get a buffer of their own
+# Ports that reach anything but a single buffer get a buffer of their own. The detailed placer's
+# grid must stand first (insert_buffer crashed without it on the routed slice, SIGFPE in
+# Opendp::pointOffMacro): check_placement builds it and moves nothing.
+check_placement -verbose
 eco_buffer_ports BUFx4_ASAP7_75t_L
 
 # Functional mode: setup at the slow corner, then hold at both
