@@ -138,3 +138,41 @@ read next: where the first pass's markers lie (``5_2_route_drc.rpt`` is
 written every fifth pass only), how much of the work the 3,598 clock nets with
 their non-default rule take, and whether a higher reduction of M2 and M3 in
 global routing (M6 carries 11.6% of its capacity) shortens it.
+
+The ECO stage on the first routed database
+------------------------------------------
+
+The ECO stage (``5_2_eco.tcl``) ran for the first time on a routed slice, on
+the first pass's database, by hand in a folder of its own
+(``build/rfe_slice_cut0eco``, four threads, ``ROUTE_ITERATIONS=0``). Its own
+extraction read::
+
+    TIMING 5_2_eco_before wns_ps 208.9 tns_ps 0.0 hold_ps -60.9
+
+The hold figure is a scan-in pin in the functional mode
+(``u_input_queue.entry[22][43]`` to ``u_slots.age_row[1]/SI``, 107 ps of
+clock skew between the two at the slow corner on these wires), which
+sign-off's run does not report (its worst hold is -2.2 ps); the difference
+is not yet read. The first try then crashed while it buffered the ports::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+     3# dpl::Opendp::legalCellPos(odb::dbInst*)
+     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+The detailed placer's grid is not built in a session that starts from a
+database; ``check_placement`` now builds it first (commit 47db1d4). The
+second try buffered 16 ports (rel_credit, the eight scan outputs and others),
+repaired setup at two endpoints (one cell resized) and hold with four
+buffers. It also put a port buffer in front of scan_en's buffer tree, which
+cost 6.6 ns of shift-mode setup::
+
+    TIMING 5_2_eco_shift_before wns_ps -6593.6 tns_ps -3059656.1 hold_ps 5.6
+
+A port whose net reaches only buffers is now left alone (same commit). The
+stage took no wires off by its own count (``wires taken off 0 nets``),
+although 20 cells were new: either the nets that they split had no wires any
+more when the count was taken (the resizer or incremental global routing may
+take them off), or the count misses them; this is not yet read, and is a
+weakness of the stage until it is. Its detailed routing was in pin access when the session's runs had to stop, so
+the stage has still not ended on a routed database.

@@ -90,8 +90,10 @@ Open: the slice's detailed routing (the router's pace: eleven
 processor-hours for the first pass; the markers' places, the clock nets'
 non-default rule and the reduction of M2 and M3 are to be read, see
 `runs/slice_route_r6.rst`), and with it the slice's routing, DRC, LVS,
-slack, clock slew at nine lockup-latch and clock pins, and electrical misses;
-the ECO stage has not run on a routed database. The top: the dispatch
+slack, clock slew at nine clock pins (the worst at a lockup latch), and
+electrical misses; the ECO stage has run on the first routed database up to
+its detailed routing (two faults fixed, one count not yet read, see
+`runs/slice_route_r6.rst`) and has not ended on a routed database. The top: the dispatch
 merge's row merges need a placement of their own (global-route hotspot and
 the -58 ps setup miss), then detailed routing, fill, GDS, extraction and
 every layout and timing check; flat timing across the hierarchy. The slice
