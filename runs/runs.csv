@@ -61,3 +61,4 @@ top-route-5,rfe_top,global route (30 extra iterations; stage stopped on GRT-0116
 top-route-6,rfe_top,detailed placement (row strips 80 um high),17.92,0.00,20.76,,,,,not committed
 top-route-6,rfe_top,global route probe of the placement (one extra iteration),,,,8746,,,,not committed
 slice_route_r6,rfe_slice,ECO stage on the first routed database (own extraction before repair; stopped in its detailed routing),208.9,0.0,-60.9,,,,,47db1d4
+top-route-5,rfe_top,global route rerun (50 extra iterations; congestion allowed; stage's repair still running at the end of the session),,,,111,,,,2625e41

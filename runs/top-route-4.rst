@@ -121,3 +121,15 @@ eighth cycle of the reset on). Rerun on the same database::
 
 All 22 runs pass, on the synthesized netlist and on this database's netlist
 (not yet a final one); the pending row is removed.
+
+The rerun with 50 extra iterations (six threads, commit 2625e41's
+``5_1_groute.tcl``) ended its global routing with more overflow than the
+30 iterations had left::
+
+    M2    26   M3    10   M4    30   M5    14   M6    25   M7     6
+    Total         29961097       4771042           15.92%            10 /  6 / 111
+
+so further iterations do not take the last tracks out; the placement of the
+dispatch merge's row merges has to. The stage's repair after global routing
+was still running when the session's runs had to stop, so no global-route
+database of the top exists yet.

@@ -37,7 +37,8 @@ first time and taken to GDS, and judged by a full `signoff` run: its
 router's first pass only, since that pass takes an hour on 12 threads and
 the later ones longer (run slice_route_r6). The top is placed, has its
 scan chains, clock tree and repair in both modes; its global routing came
-within 68 tracks of no overflow and it is not routed in detail. Every miss
+within 68 tracks of no overflow (111 with more iterations) and it is not
+routed in detail. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
@@ -70,7 +71,7 @@ decided something have a record in `runs/`.
 | Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
 | Four-state reset | no unknown control output after reset | passes at both levels | `make xsim-slice`, `make xsim-top` |
 | Slice detailed routing | no violation | first pass only: 19,019 router markers; sign-off's routing check 11,318, DRC 341 markers in 63 of 315 windows, LVS 1,012 shorts | `slice_route_r6` |
-| Top global routing | no overflow | 68 tracks after 30 extra iterations (the stage stopped); 27,722 in a one-iteration probe after repair, next to the slices' pin edges where the dispatch merge's row merges stand | `top-route-5` (`runs/top-route-4.rst`) |
+| Top global routing | no overflow | 68 tracks after 30 extra iterations (the stage stopped), 111 after 50 in a rerun; 27,722 in a one-iteration probe after repair, next to the slices' pin edges where the dispatch merge's row merges stand | `top-route-5` (`runs/top-route-4.rst`) |
 | Full `signoff` run, slice (first routed database) | SIGNOFF PASS | 14 passed: lock, design, size, structure, equiv, placement, grid, coverage, bench, macros, crossings, gatesim, mutants, goals; rtl, power, IR, corners, parasitics, sdc, constrained and exceptions met (their pending rows were removed after this run); open: routing, drc, lvs, slack, clocks, electrical | `signoff run signoff/rfe_slice.toml -D odb=build/rfe_slice_cut0/final/rfe_slice.odb -D gds=...` (`runs/slice_route_r6.rst`) |
 | Full `signoff` run, top (database after repair) | SIGNOFF PASS | last full run in `top-route-3`; this session's run of gatesim alone passes 22 of 22; no routed database | `runs/top-route-3.rst`, `runs/top-route-4.rst` |
 | Top DRC, LVS, IR drop, flat timing | sign-off limits | not run: the top is not routed | |
