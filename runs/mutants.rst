@@ -87,6 +87,14 @@ Top
      - 27 of 30
      - 16 of 20
      - PASS
+   * - Bench of commit 4bd19fc, current RTL (last changed in commit 2d1740b)
+     - 27 of 30
+     - 16 of 20
+     - PASS
+   * - Bench with the re-entry and SA command checks below, same RTL
+     - 28 of 30
+     - 17 of 20
+     - PASS
 
 Stimulus added for the first run's survivors: both release ports ready a
 quarter of the time with both rows busy (a column turn held in reset starved
@@ -102,8 +110,75 @@ value).
 
 The final RTL (commit 1faa98b, run by ``make test``) gives 27 of 30 and 16
 of 20 at the top, and 27 of 30 and 19 of 20 at the slice with the same four
-slice survivors as above. The RTL of run top-place-10 gives the same figures
-and the same survivors. The top's survivors on the final RTL:
+slice survivors as above. The RTL of run top-place-10 and the current RTL
+give the same top figures and the same seven survivors. Two of them are now
+caught. Each new check runs in every slice, not only in the slice where the
+draw put the mutant.
+
+The re-entry queue is a two-entry ``slice_input_queue``. Its head register is
+loaded from the entry behind it when a pop leaves a second datagram waiting.
+With ``next_select[0]`` stuck at 0 the one-hot read pointer is lost at the
+first pop after reset, and every later pop from a full queue loads a head of
+zeros. The waiting datagram is then tested against row 0 with sequence number
+zero and released from fragment entry 0, and its own fragments are never
+released. The queue holds two datagrams only when the last fragments of two
+datagrams are chosen in consecutive rounds and the round after them takes no
+reassembled datagram. That round must go to an ageing visit forced after eight
+rounds of waiting or to an SA command. The random traffic keeps one datagram
+open per slice, so no run reached the state. The fragments run now ends with
+128 lone fragments in every slice, which keep an ageing visit waiting while
+the slice is busy, followed by 120 groups per slice of one or two datagrams
+whose last fragments come back to back. On the unmutated RTL a probe outside
+the testbench counted 4 to 16 pops from a full re-entry queue in every slice,
+in each of four seeds. With the mutant on (``u_slice_5``) the run fails:
+
+.. code-block:: text
+
+   ERROR [cycle 5706] dispatch 1: handle 514 dispatched, expected release status 7
+   ERROR [cycle 5706] dispatch 1 handle 514: sa 500, expected 000
+   ERROR [cycle 5737] release 1 handle 514: status 0, expected 7
+
+The cycle that grants an SA command pops no completion, because the command's
+round must carry no update. With ``command_grant`` stuck at 0 in
+``completion_slot``, the completion popped in the granting cycle has its update
+in the command's round. The command's high-water read replaces the update's
+read, so the update judges the packet against the command's row, and after a
+read command it writes that row, with a stale window, into the packet's SA
+row. A completion waits in the granting cycle only when the grant comes at the
+end of the bounded wait of four rounds. The one-slice run reaches that case in
+every slice, but whether the bench sees it depends on the packet. In
+``u_slice_4``, where the draw put the mutant, the install met the completion
+of a packet that failed its integrity check, which needs no update. The read
+met a packet whose update, judged against the new SA's row, still passed and
+wrote a row that no later packet of that slice tested. A probe outside the
+testbench showed both grants. The window run now holds 24 completions of one
+SA in every slice, all with ``pass`` set, and returns them back to back
+together with an SA command: an install of a new SA in odd slices and a read
+of a row never installed in even ones. The completion queue stays full through
+the whole wait, so every slice grants its command with a completion at the
+head, and the update in the command's round finds a row that is not
+installed. With the mutant on (``u_slice_4``) the read leaves the SA's row
+cleared, and every later completion of that SA is released as ``STALE_SA``:
+
+.. code-block:: text
+
+   ERROR [cycle 12097] release 0 handle 888: status 4, expected 0
+   ERROR [cycle 12103] release 0 handle 890: status 4, expected 0
+
+The last run was ``signoff run signoff/rfe_top.toml --only mutants -j 2``,
+with its own output folder, on 21 December 2026, after the bench had passed
+all eleven runs (about 22 s of simulation together):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1562 s
+   93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The same command on the bench of commit 4bd19fc, run from a copy of that
+commit on the same day, gives 27 of 30 and 16 of 20 with the two mutants above
+among its seven survivors. The gate-level runs and the coverage check were not
+repeated with the new checks. The top's survivors on the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +195,3 @@ and the same survivors. The top's survivors on the final RTL:
      - No visible effect: ``owner`` is read only while locked, and every lock loads the same lane
    * - ``command_wait`` compare stuck at 1
      - No visible effect: the compare holds wherever that branch is reached
-   * - Re-entry queue ``next_select[0]`` stuck at 0
-     - Open: not analysed yet
-   * - SA command grant lost from the completion slot
-     - Open: the bench caught it on an earlier netlist but not on the final RTL

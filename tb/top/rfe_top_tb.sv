@@ -1519,13 +1519,16 @@ module rfe_top_tb;
     $display("[cycle %0d] hash key %025h and ageing interval %0d applied", cycle, key, age_interval);
   endtask
 
-  task automatic sa_install(Sa sa, input logic [63:0] top);
+  task automatic sa_install(Sa sa, input logic [63:0] top, input bit return_held_first = 1'b0);
     logic [63:0] row;
     row = '0;
     row[59:0] = top[59:0];
     row[60] = sa.esn;
     apb_write(ADDR_SA_DATA_LO, row[31:0]);
     apb_write(ADDR_SA_DATA_HI, row[63:32]);
+
+    // Return the held completions only now, so that they are still arriving when the command reaches the slice
+    if (return_held_first) return_all_held();
     apb_write(ADDR_SA_CMD, 32'h8001_0000 | 32'(sa.number));
     sa.gen = (sa.gen + 1) % 4;
     sa.installed = 1'b1;
@@ -2406,9 +2409,12 @@ module rfe_top_tb;
     Packet pending [$];
     Packet first_pass [$];
     Packet long_one;
+    Packet group [$];
     int cuts [$];
     int order [$];
+    int members;
     logic [31:0] frag_id;
+    logic [63:0] n;
     Buffer b;
     watchdog_cycles = 60000;
     power_up();
@@ -2579,6 +2585,57 @@ module rfe_top_tb;
              refused.size());
     wait_done(big, 6000);
     $display("[cycle %0d] the datagram of %0d admitted fragments timed out", cycle, big.buffers.size());
+
+    // Two datagrams whose last fragments come back to back complete in consecutive rounds. Both then wait in the
+    // two-entry re-entry queue when the next round goes to an ageing visit that has waited eight rounds. Lone
+    // fragments keep 128 rows of every slice live, so that a visit is forced about every ninth round while the
+    // slice is busy, and single datagrams and packets between the pairs move the pairs against the visits.
+    pending.delete();
+    singles.delete();
+    first_pass.delete();
+
+    // Open the lone fragments in all slices at once
+    for (int i = 0; i < 128; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        lonely = new_packet(s, 0, 0, TIMEOUT, 1'b1);
+        b = add_buffer(lonely, s % 2, 64, 1'b1, 1'b0, 100, tunnels[s][1], 32'h0000_0400 + 32'(i), 0, 0);
+        pending.push_back(lonely);
+      end
+    end
+
+    // Send the first fragments of a group, then its last fragments back to back
+    for (int k = 0; k < 120; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        t = tunnels[s][1];
+        sa = t.sas[0];
+        if ($urandom_range(2, 0) == 0) begin
+          singles.push_back(make_single(s % 2, t, sa.number, take_number(sa), DECRYPTED, 1'b1));
+        end
+        members = $urandom_range(3, 0) == 0 ? 1 : 2;
+        group.delete();
+        for (int d = 0; d < members; d++) begin
+          n = take_number(sa);
+          pk = new_packet(s, sa.number, sa.number, DECRYPTED, 1'b1);
+          pk.sa_ref = sa;
+          pk.gen = sa.gen;
+          pk.esn = n;
+          pk.check_esn = 1'b1;
+          b = add_buffer(pk, s % 2, 200, 1'b1, 1'b1, 0, t, 32'h0000_0800 + 32'(2 * k + d), sa.number, n[31:0]);
+          group.push_back(pk);
+        end
+        foreach (group[d]) begin
+          b = add_buffer(group[d], s % 2, 120, 1'b1, 1'b0, 25, t, group[d].buffers[0].data[87:56], 0, 0);
+          first_pass.push_back(group[d]);
+        end
+      end
+    end
+    $display("[cycle %0d] %0d lone fragments and %0d datagrams queued", cycle, pending.size(), first_pass.size());
+    foreach (first_pass[i]) wait_done(first_pass[i], 4000);
+    foreach (singles[i]) wait_done(singles[i], 1000);
+    $display("[cycle %0d] %0d datagrams completed in pairs and alone against forced ageing visits", cycle,
+             first_pass.size());
+    foreach (pending[i]) wait_done(pending[i], 4000);
+    $display("[cycle %0d] %0d lone fragments timed out", cycle, pending.size());
     stop_and_drain(2000);
     check_counters();
   endtask
@@ -2597,6 +2654,8 @@ module rfe_top_tb;
     Packet pk;
     Packet flight [$];
     Sa model_sa [8];
+    Sa late [8];
+    logic [63:0] row;
     int models_left;
     watchdog_cycles = 40000;
     power_up();
@@ -2727,6 +2786,32 @@ module rfe_top_tb;
     foreach (flight[i]) wait_done(flight[i], 1000);
     sa_check(model_sa[1]);
     $display("[cycle %0d] sixteen completions returned back to back", cycle);
+
+    // An SA command reaches a slice whose completion queue stays full, so it is granted after its bounded wait
+    // with a completion at the head, and its round must take no update. The command is an install in odd slices
+    // and a read of a row never installed in even ones. Every packet must still be decrypted, and both rows must
+    // read back as expected.
+    for (int s = 0; s < 8; s++) begin
+      flight.delete();
+      for (int i = 1; i <= 24; i++) begin
+        pk = make_single(i % 2, model_sa[s].tunnel, model_sa[s].number, model_sa[s].top + 64'(i), DECRYPTED, 1'b1);
+        pk.hold = 1'b1;
+        flight.push_back(pk);
+      end
+      wait_held(24, 1000);
+      if (s % 2 == 1) begin
+        late[s] = new_sa(tunnels[s][0], 1'b0, 64'h0000_6000 + 64'(s), 1'b0);
+        sa_install(late[s], late[s].install_top, 1'b1);
+      end else begin
+        return_all_held();
+        sa_read(s * 256 + 251, row);
+        if (row != 64'h0) error($sformatf("SA %03h, never installed, reads %016h", s * 256 + 251, row));
+      end
+      foreach (flight[i]) wait_done(flight[i], 1000);
+      sa_check(model_sa[s]);
+      if (s % 2 == 1) sa_check(late[s]);
+    end
+    $display("[cycle %0d] SA commands granted against full completion queues in every slice", cycle);
 
     // No SA, and an SA of another slice
     t = tunnels[0][0];
