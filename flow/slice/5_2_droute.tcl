@@ -6,6 +6,20 @@ if {![grt::have_routes]} {
     error "the database has no global routes"
 }
 
+# Take the tree's non-default rules off before routing
+# The tree builder gives double spacing to the upper half of every branch, which with 585 clock
+# gates came to 1,197 nets. With them, the router's first pass took 56 minutes on 12 threads and
+# left 19,019 violations (run slice_route_r6). Without them it reached 70% of that pass in 12
+# minutes with fewer violations at each step. The global routes, made with the rules, stay.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Non-default rule taken off $ndr_nets clock nets"
+
 # Write the database after every pass of the router, so that a run stopped between passes
 # leaves its last routing (the router writes nothing else until it ends). The first three passes
 # of run slice_route_r6 took about an hour each on 12 threads.

@@ -6,6 +6,18 @@ if {![grt::have_routes]} {
     error "the database has no global routes"
 }
 
+# Take the tree's non-default rules off before routing
+# On the slice, the tree's double spacing on 1,197 clock nets made the router's first pass more
+# than twice as slow (run slice_route_r7). The global routes, made with the rules, stay.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Non-default rule taken off $ndr_nets clock nets"
+
 # Write the database after every pass (drt_iterN.odb), so that a run stopped between passes
 # leaves its last routing. DROUTE_END_ITER ends the router after that pass (0 is the first),
 # with its violations left in.
