@@ -33,14 +33,16 @@ proc eco_net_pins {net} {
     return [lsort $pins]
 }
 
-# Lock every instance that the snapshot holds, so that legalizing moves only new or resized cells
+# Lock every instance that the snapshot holds in place, so that legalizing moves only new, moved
+# or resized cells
 proc eco_lock_old {snapshot} {
     set insts [lindex $snapshot 0]
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $insts $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $insts $name] 1] eq [[$inst getMaster] getName]} {
+            && [lindex [dict get $insts $name] 1] eq [[$inst getMaster] getName]
+            && [lindex [dict get $insts $name] 0] eq [$inst getLocation]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -140,4 +142,17 @@ proc eco_buffer_ports {cell} {
     }
     puts "ECO: port buffers at [llength $buffered] ports: $buffered"
     return $buffered
+}
+
+# Take the wires off every signal net, keeping the global routes
+proc eco_destroy_all_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: wires taken off all $destroyed routed signal nets"
+    return $destroyed
 }

@@ -14,9 +14,12 @@ set_slice_parasitics
 
 # Parasitics of the routed wires, with the platform's rules (as the final extraction)
 define_process_corner -ext_model_index 0 X
+# extract_parasitics alone leaves the timer on the earlier estimates: read its SPEF back
 proc extract_routed {} {
-    global platform
+    global platform build
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/reports/5_2_eco.spef
+    read_spef $build/reports/5_2_eco.spef
 }
 
 read_slice_sdc $func_sdc
@@ -38,6 +41,30 @@ extract_routed
 check_placement -verbose
 eco_buffer_ports BUFx4_ASAP7_75t_L
 
+# Move each lockup latch beside the last flop of its chain
+# The latch is clocked from that flop's branch. Left at its scan_out port, it hung up to 120 um
+# of clock wire on a leaf buffer (clock-pin slew 104 ps against 60 on 9 pins, run
+# slice_route_r6). The gate at the port stays, and the latch's output becomes the long wire.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+        continue
+    }
+    set flop ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+        }
+    }
+    if {$flop eq ""} {
+        error "no flop drives [$inst getName]"
+    }
+    set box [$flop getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+}
+
+# Repair slew and capacitance on the extracted wires, the scan enables' and the latches' too
+repair_design
+
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -56,7 +83,12 @@ eco_destroy_changed_wires $snapshot
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
 global_connect
 
-# Route the changed nets in detail
+# Take the wires off every signal net and route the slice again from its global routes
+# Routed again over its own wires, the slice gave the router 2.47 million violations at 80% of
+# its first pass (first try of run slice_route_r7), where the stage had changed 28 cells.
+eco_destroy_all_wires
+
+# Route in detail
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
     -output_drc $build/reports/5_2_eco_drc.rpt \
