@@ -12,4 +12,8 @@ set_io_pin_constraint -region right:[expr {$keepout_side + $clear}]-$die_height 
 set_io_pin_constraint -region top:* -pin_names [get_ports {rel*}]
 set_io_pin_constraint -region bottom:0-[expr {$die_width - $keepout_side - $clear}] \
     -pin_names [get_ports {apb_* pclk presetn scan_*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5
+# Leave two free tracks between neighbouring pins of a layer. At one track, the 485 ingress pins
+# stood in 25 um of the west edge, with every M4 and M6 track of that span taken, and global
+# routing overflowed there (run top-route-5, 111 tracks after 50 iterations, all of it at the
+# ingress pins).
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5 -min_distance 3 -min_distance_in_tracks

@@ -128,6 +128,31 @@ for {set c 0} {$c < 4} {incr c} {
 lappend packed {*}[pack $middle $core_north -40 {u_release_merge.*} \
     {u_release_merge.pin_* u_release_merge.g_slice* u_release_merge.g_column*} 2.0]
 
+# Keep each row's dispatch merge (its four slices' two-beat buffers, their credit returns and
+# the row arbiter) in one box at the east end of the row's strip, beside the routing column
+# where the row's lanes and the port arbiter stand. Each slice's pin register stays at its pins
+# and takes the wire along the strip in a cycle of its own, so the arbitration sees only short
+# wires. Left to the placer, the buffers spread along the strip after their pin registers, and
+# the path from a buffer's valid through the row arbiter into a lane carried about 500 ps of
+# wire (setup -58.1 ps after repair, run top-route-5). The north box stands below the release
+# merge's column box.
+set core_south [ord::dbu_to_microns [$core yMin]]
+set row_height_um [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set dispatch_x [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst u_slice_3] getBBox] xMax]] - 25.0}]
+for {set r 0} {$r < 2} {incr r} {
+    set patterns [list "u_dispatch_merge.g_row\\\[$r\\\].*"]
+    for {set c 0} {$c < 4} {incr c} {
+        set s [expr {4 * $r + $c}]
+        lappend patterns "u_dispatch_merge.g_slice\\\[$s\\\].u_buffer.*" \
+                         "u_dispatch_merge.g_slice\\\[$s\\\].u_credit.*"
+    }
+    if {$r == 0} {
+        lappend packed {*}[pack $dispatch_x $core_south 80 $patterns {} 2.0]
+    } else {
+        lappend packed {*}[pack $dispatch_x [expr {$core_north - 42 * $row_height_um}] -80 $patterns {} 2.0]
+    }
+}
+
 # Keep the counters, their read, the readiness gather and the APB side at the south end of
 # the west strip, beside the APB pins, where the counter read's select and result stay short
 lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.counter_*
