@@ -63,7 +63,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair slew and capacitance on the extracted wires, the scan enables' and the latches' too
+# Repair skips a net under case analysis, which left the scan enable's tree with slew up to
+# 359 ps against 320 at 29 clock gates' SE pins (run slice_route_r7), so lift it for this repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
@@ -99,11 +103,15 @@ if {![design_is_routed]} {
     error "the slice has unrouted nets after the ECO"
 }
 
-# Timing of the result in both modes, on extracted wires
+# Write the database before extracting: extract_parasitics drops the router's patches, and
+# without them the final database had 19,447 M2 minimum-area and 17,521 V1 enclosure
+# violations (run slice_route_r7)
+save_stage 5_2_eco
+
+# Report timing of the result in both modes, on extracted wires
 extract_routed
 report_slice_timing 5_2_eco_shift
 read_slice_sdc $func_sdc
 extract_routed
 report_slice_timing 5_2_eco
 check_constrained
-save_stage 5_2_eco

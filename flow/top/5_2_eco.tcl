@@ -17,9 +17,12 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M8 1.0
 
 define_process_corner -ext_model_index 0 X
+# extract_parasitics alone leaves the timer on the earlier estimates: read its SPEF back
 proc extract_routed {} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(PNR_DIR)/5_2_eco.spef
+    read_spef $::env(PNR_DIR)/5_2_eco.spef
 }
 proc report_stage {stage} {
     puts [format "TIMING %s wns_ps %.2f tns_ps %.2f hold_ps %.2f" $stage \
@@ -61,6 +64,11 @@ eco_destroy_changed_wires $snapshot
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/5_2_eco_congestion.rpt
 global_connect
 
+# Take the wires off every signal net and route the top again from its global routes
+# Routed again over its own wires, the slice gave the router 2.47 million violations in its first
+# pass (run slice_route_r7).
+eco_destroy_all_wires
+
 set_routing_layers -signal M2-M7
 detailed_route \
     -output_drc $::env(PNR_DIR)/5_2_eco_drc.rpt \
@@ -71,6 +79,10 @@ if {![design_is_routed]} {
     error "the top has unrouted nets after the ECO"
 }
 
+# Write the database before extracting: extract_parasitics drops the router's patches (19,447
+# M2 minimum-area violations on the slice, run slice_route_r7)
+write_db $::env(PNR_DIR)/5_2_eco.odb
+
 extract_routed
 report_stage 5_2_eco_shift
 read_sdc $::env(SDC_FUNC)
@@ -78,4 +90,3 @@ extract_routed
 report_stage 5_2_eco
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5
-write_db $::env(PNR_DIR)/5_2_eco.odb
