@@ -62,3 +62,9 @@ top-route-6,rfe_top,detailed placement (row strips 80 um high),17.92,0.00,20.76,
 top-route-6,rfe_top,global route probe of the placement (one extra iteration),,,,8746,,,,not committed
 slice_route_r6,rfe_slice,ECO stage on the first routed database (own extraction before repair; stopped in its detailed routing),208.9,0.0,-60.9,,,,,47db1d4
 top-route-5,rfe_top,global route rerun (50 extra iterations; congestion allowed; stage's repair still running at the end of the session),,,,111,,,,2625e41
+slice_route_r7,rfe_slice,detailed route (clock tree's non-default rules off; 7 passes in 56 min on 10 threads),,,,,0,,,3cc2332
+slice_route_r7,rfe_slice,ECO stage (extracted before repair: setup -12.0 hold -7.1; routed again from the global routes),3.5,0.0,1.6,,0,10441.1,64654,725481f
+top-route-7,rfe_top,detailed placement (dispatch merge rows packed; pins three tracks apart),13.82,0.00,20.96,,,,,de87eed
+top-route-7,rfe_top,repair after the tree (shift hold +10.01),-13.98,-572.70,7.35,,,,,de87eed
+slice_route_r7,rfe_slice,sign-off on the final database (after the ECO stage; deck markers in 63 of 315 windows),3.5,,1.9,,18714,10441.1,64654,725481f
+top-route-7,rfe_top,global route (clock rules off; 50 extra iterations; before repair; stopped in repair),-647.61,,-29.54,2375,,,,de87eed
