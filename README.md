@@ -69,7 +69,7 @@ decided something have a record in `runs/`.
 | Top floorplan | channels at most 12 um, keep-out of one fifth of the width | die 838.512 x 537.300 um (450,532 um2), channels 10.0 and 10.3 um, keep-out 167.7 um square; utilization of the core 58.6% (cells, taps and slices), of the rows 7.5% (63,898 own cells after repair) | top floorplan check, `top-route-3` (`make -C flow/top measure`) |
 | Slice size (estimate 28,000) | planned | 55,689 cells synthesized | `slice_route_r6` |
 | Top's own size (estimate 18,000) | planned | 48,750 cells synthesized | `top-route-4` |
-| Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r7`), top 99.73% and 99.68% | `make coverage-slice`, `make coverage-top` |
+| Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r7`), top 99.73% and 99.68% (bench of commit e476c51) | `make coverage-slice`, `make coverage-top` |
 | Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off, `slice_route_r7`), top 28 and 17 (bench of commit e476c51) | `make test` (`runs/mutants.rst`) |
 | Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist); top 22 of 22 on the database after repair, with the bench before commit e476c51 | `slice_route_r7`, `top-route-5` (`runs/top-route-4.rst`) |
 | Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
