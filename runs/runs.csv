@@ -68,3 +68,4 @@ top-route-7,rfe_top,detailed placement (dispatch merge rows packed; pins three t
 top-route-7,rfe_top,repair after the tree (shift hold +10.01),-13.98,-572.70,7.35,,,,,de87eed
 slice_route_r7,rfe_slice,sign-off on the final database (after the ECO stage; deck markers in 63 of 315 windows),3.5,,1.9,,18714,10441.1,64654,725481f
 top-route-7,rfe_top,global route (clock rules off; 50 extra iterations; before repair; stopped in repair),-647.61,,-29.54,2375,,,,de87eed
+slice_route_r8,rfe_slice,sign-off on the final database (ECO stage again; routing drc lvs pass; clocks 2 pins 62.3 ps; electrical 3 pins 354 ps),6.0,,4.4,,0,10441.7,,

@@ -49,17 +49,48 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} {
         continue
     }
-    set flop ""
-    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set flop [$iterm getInst]
+    # A buffer that repair put on the long wire from the flop to the port's latch, and that
+    # drives only the latch, comes out: the latch now stands beside the flop. Left in, it drew
+    # chains 2 and 5's latches beside the buffer instead (run slice_route_r7).
+    set latch_d [$inst findITerm D]
+    while 1 {
+        set flop ""
+        foreach iterm [[$latch_d getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set flop [$iterm getInst]
+            }
         }
-    }
-    if {$flop eq ""} {
-        error "no flop drives [$inst getName]"
+        if {$flop eq ""} {
+            error "no flop drives [$inst getName]"
+        }
+        set out_net [$latch_d getNet]
+        if {![string match BUF* [[$flop getMaster] getName]]
+            || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} {
+            break
+        }
+        $latch_d disconnect
+        $latch_d connect [[$flop findITerm A] getNet]
+        puts "ECO: buffer [$flop getName] taken out in front of [$inst getName]"
+        odb::dbInst_destroy $flop
+        odb::dbNet_destroy $out_net
     }
     set box [$flop getBBox]
     $inst setLocation [$box xMax] [$box yMin]
+    # Moving it kept the latch on the leaf net that the tree gave it at its port: clock-pin
+    # slew 65.0 ps against 60 on scan_lockup_scan_out_5_, and chain 4's latch stood 30 um west
+    # and 17 um north of its leaf buffer (run slice_route_r7). Its clock pin joins its flop's
+    # leaf net.
+    set flop_clock_pin [$flop findITerm CLK]
+    if {$flop_clock_pin eq "NULL"} {
+        error "[$inst getName] is driven by [$flop getName], which has no clock pin"
+    }
+    set flop_clock [$flop_clock_pin getNet]
+    set latch_clock [$inst findITerm CLK]
+    if {[$latch_clock getNet] ne $flop_clock} {
+        $latch_clock disconnect
+        $latch_clock connect $flop_clock
+        puts "ECO: [$inst getName] clocked from [$flop_clock getName]"
+    }
 }
 
 # Repair slew and capacitance on the extracted wires, the scan enables' and the latches' too
