@@ -69,3 +69,6 @@ top-route-7,rfe_top,repair after the tree (shift hold +10.01),-13.98,-572.70,7.3
 slice_route_r7,rfe_slice,sign-off on the final database (after the ECO stage; deck markers in 63 of 315 windows),3.5,,1.9,,18714,10441.1,64654,725481f
 top-route-7,rfe_top,global route (clock rules off; 50 extra iterations; before repair; stopped in repair),-647.61,,-29.54,2375,,,,de87eed
 slice_route_r8,rfe_slice,sign-off on the final database (ECO stage again; routing drc lvs pass; clocks 2 pins 62.3 ps; electrical 3 pins 354 ps),6.0,,4.4,,0,10441.7,,
+top-route-8,rfe_top,detailed placement (south dispatch box above the keep-out),26.57,0.00,21.06,,,,,
+top-route-8,rfe_top,repair after the tree (shift hold +10.02),-6.91,-44.24,4.99,,,,,
+top-route-8,rfe_top,global route (10 extra iterations; before repair; stopped in repair_design),-713.64,,-25.20,4791,,,,

@@ -45,10 +45,14 @@ eco_buffer_ports BUFx4_ASAP7_75t_L
 # The latch is clocked from that flop's branch. Left at its scan_out port, it hung up to 120 um
 # of clock wire on a leaf buffer (clock-pin slew 104 ps against 60 on 9 pins, run
 # slice_route_r6). The gate at the port stays, and the latch's output becomes the long wire.
+# The latches are listed first: the loop destroys and creates instances, whose slots odb reuses.
+set latches {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match scan_lockup_* [$inst getName]]} {
-        continue
+    if {[string match scan_lockup_* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]} {
+        lappend latches $inst
     }
+}
+foreach inst $latches {
     # A buffer that repair put on the long wire from the flop to the port's latch, and that
     # drives only the latch, comes out: the latch now stands beside the flop. Left in, it drew
     # chains 2 and 5's latches beside the buffer instead (run slice_route_r7).
@@ -91,6 +95,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         $latch_clock connect $flop_clock
         puts "ECO: [$inst getName] clocked from [$flop_clock getName]"
     }
+    # The latch's output now carries the wire to the gate at the port. A DLLx1 drove it with
+    # slew up to 354 ps against 320 (scan_out_gate_scan_out_5_/A of the slice, run
+    # slice_route_r8): repair_design let it pass, most likely because the net kept the
+    # extracted parasitics of its short wire from before the move. A buffer beside the latch
+    # drives it.
+    set latch_box [$inst getBBox]
+    insert_buffer -net [[[$inst findITerm Q] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name [$inst getName]_buffer \
+        -location [list [ord::dbu_to_microns [$latch_box xMax]] [ord::dbu_to_microns [$latch_box yMin]]]
 }
 
 # Repair slew and capacitance on the extracted wires, the scan enables' and the latches' too

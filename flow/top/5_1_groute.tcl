@@ -54,15 +54,21 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Non-default rule taken off $ndr_nets clock nets"
 
 # Route globally and report congestion. With the release merge by column, 30 extra iterations
-# took the overflow down to 68 tracks and the stage then stopped (GRT-0116, run top-route-5),
-# so the router gets 50, and what overflow is left is reported and goes on to detailed routing,
-# which sign-off's routing check judges.
+# took the overflow down to 68 tracks and the stage then stopped (GRT-0116, run top-route-5).
+# Extra iterations took 2 to 3 minutes each beside the slice's routing, 25 of them 75 minutes
+# (run top-route-8, stopped there), so the router gets 10, and what overflow is left is
+# reported and goes on to detailed routing, which sign-off's routing check judges.
 pin_access
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $::env(PNR_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+
+# Keep the global routes before repair: repair_design on them had not ended its first pass over
+# 80,641 nets after 30 minutes (run top-route-8, stopped there)
+write_db $::env(PNR_DIR)/5_1_groute_unrepaired.odb
 
 # Repair slew, capacitance, setup and hold on routed parasitics
 repair_design

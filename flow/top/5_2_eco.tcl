@@ -46,6 +46,72 @@ extract_routed
 check_placement -verbose
 eco_buffer_ports BUFx4_ASAP7_75t_L
 
+# Move the pclk chain's lockup latch beside the chain's last flop and clock it from that flop's
+# leaf net, as the slice's ECO stage does with its eight. At its scan_out port, the slice's
+# latches hung on up to 120 um of clock wire (clock-pin slew 104 ps against 60, run
+# slice_route_r6). A buffer that drives only the latch, put on the long wire by repair, comes
+# out first.
+# The latches are listed first: the loop destroys and creates instances, whose slots odb reuses.
+set latches {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_lockup_* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]} {
+        lappend latches $inst
+    }
+}
+foreach inst $latches {
+    set latch_d [$inst findITerm D]
+    while 1 {
+        set flop ""
+        foreach iterm [[$latch_d getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set flop [$iterm getInst]
+            }
+        }
+        if {$flop eq ""} {
+            error "no flop drives [$inst getName]"
+        }
+        set out_net [$latch_d getNet]
+        if {![string match BUF* [[$flop getMaster] getName]]
+            || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} {
+            break
+        }
+        $latch_d disconnect
+        $latch_d connect [[$flop findITerm A] getNet]
+        puts "ECO: buffer [$flop getName] taken out in front of [$inst getName]"
+        odb::dbInst_destroy $flop
+        odb::dbNet_destroy $out_net
+    }
+    set flop_clock_pin [$flop findITerm CLK]
+    if {$flop_clock_pin eq "NULL"} {
+        error "[$inst getName] is driven by [$flop getName], which has no clock pin"
+    }
+    set box [$flop getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    set flop_clock [$flop_clock_pin getNet]
+    set latch_clock [$inst findITerm CLK]
+    if {[$latch_clock getNet] ne $flop_clock} {
+        $latch_clock disconnect
+        $latch_clock connect $flop_clock
+        puts "ECO: [$inst getName] clocked from [$flop_clock getName]"
+    }
+    # The latch's output now carries the wire to the gate at the port. A DLLx1 drove it with
+    # slew up to 354 ps against 320 (scan_out_gate_scan_out_5_/A of the slice, run
+    # slice_route_r8): repair_design let it pass, most likely because the net kept the
+    # extracted parasitics of its short wire from before the move. A buffer beside the latch
+    # drives it.
+    set latch_box [$inst getBBox]
+    insert_buffer -net [[[$inst findITerm Q] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name [$inst getName]_buffer \
+        -location [list [ord::dbu_to_microns [$latch_box xMax]] [ord::dbu_to_microns [$latch_box yMin]]]
+}
+
+# Repair slew and capacitance on the extracted wires, the scan enables' too: repair skips a net
+# under case analysis (29 scan-enable pins at 359 ps against 320 on the slice, run
+# slice_route_r7), so scan_en's case analysis is lifted for this repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10

@@ -129,16 +129,37 @@ lappend packed {*}[pack $middle $core_north -40 {u_release_merge.*} \
     {u_release_merge.pin_* u_release_merge.g_slice* u_release_merge.g_column*} 2.0]
 
 # Keep each row's dispatch merge (its four slices' two-beat buffers, their credit returns and
-# the row arbiter) in one box at the east end of the row's strip, beside the routing column
-# where the row's lanes and the port arbiter stand. Each slice's pin register stays at its pins
-# and takes the wire along the strip in a cycle of its own, so the arbitration sees only short
-# wires. Left to the placer, the buffers spread along the strip after their pin registers, and
-# the path from a buffer's valid through the row arbiter into a lane carried about 500 ps of
-# wire (setup -58.1 ps after repair, run top-route-5). The north box stands below the release
-# merge's column box.
+# the row arbiter) in one box near the row's lanes and the port arbiter, which the placer puts
+# in the routing column and the east strip beside the dispatch ports. Each slice's pin register
+# stays at its pins and takes the wire to the box in a cycle of its own, so the arbitration sees
+# only short wires. Left to the placer, the buffers spread along the strip after their pin
+# registers, and the path from a buffer's valid through the row arbiter into a lane carried
+# about 500 ps of wire (setup -58.1 ps after repair, run top-route-5). The north box stands at
+# the east end of its strip, below the release merge's column box. The south box stood at the
+# east end of the south strip, against the die's south edge, about 200 um below its lanes:
+# global routing overflowed there by 2,375 tracks, and the arbiter's pointer into a lane missed
+# setup by 14.0 ps after repair (run top-route-7). It now stands above the keep-out, at the foot
+# of the south row's lanes, where the east strip is wide and empty. With its west edge 10 um into
+# the routing column and its foot on the keep-out, the words coming up the column had no room to
+# turn into it: 4,791 tracks of overflow, most of them at x 650 to 700 um, y 150 to 200 um
+# (run top-route-8, first placement). Its west edge now stands 20 um east of the column and its
+# foot 5 um above the keep-out.
 set core_south [ord::dbu_to_microns [$core yMin]]
 set row_height_um [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set dispatch_x [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst u_slice_3] getBBox] xMax]] - 25.0}]
+# The south box: its west edge 20 um east of the routing column, its foot on the first whole row
+# 5 um above the keep-out
+set keepout_north 0
+set keepout_west 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set keepout_north [expr {max($keepout_north, [[$blockage getBBox] yMax])}]
+    set keepout_west [[$blockage getBBox] xMin]
+}
+if {!$keepout_north} {
+    error "place: no keep-out blockage"
+}
+set south_box_x [expr {[ord::dbu_to_microns $keepout_west] + 40.0}]
+set south_box_y [expr {$core_south + ceil(([ord::dbu_to_microns $keepout_north] + 5.0 - $core_south) / $row_height_um) * $row_height_um}]
 for {set r 0} {$r < 2} {incr r} {
     set patterns [list "u_dispatch_merge.g_row\\\[$r\\\].*"]
     for {set c 0} {$c < 4} {incr c} {
@@ -147,7 +168,7 @@ for {set r 0} {$r < 2} {incr r} {
                          "u_dispatch_merge.g_slice\\\[$s\\\].u_credit.*"
     }
     if {$r == 0} {
-        lappend packed {*}[pack $dispatch_x $core_south 80 $patterns {} 2.0]
+        lappend packed {*}[pack $south_box_x $south_box_y 80 $patterns {} 2.0]
     } else {
         lappend packed {*}[pack $dispatch_x [expr {$core_north - 42 * $row_height_um}] -80 $patterns {} 2.0]
     }
