@@ -72,3 +72,7 @@ slice_route_r8,rfe_slice,sign-off on the final database (ECO stage again; routin
 top-route-8,rfe_top,detailed placement (south dispatch box above the keep-out),26.57,0.00,21.06,,,,,
 top-route-8,rfe_top,repair after the tree (shift hold +10.02),-6.91,-44.24,4.99,,,,,
 top-route-8,rfe_top,global route (10 extra iterations; before repair; stopped in repair_design),-713.64,,-25.20,4791,,,,
+slice_route_r9,rfe_slice,sign-off on the final database (buffer beside each lockup latch; only electrical open: 22 pins 330.5 ps),5.4,,4.6,,0,10443,,f1d51a0
+top-route-9,rfe_top,detailed placement (south box 20 um east of the routing column),15.04,0.00,20.73,,,,,f1d51a0
+top-route-9,rfe_top,repair after the tree (shift hold +10.03),-0.74,-0.74,9.27,,,,,f1d51a0
+top-route-9,rfe_top,global route (10 extra iterations; before repair; stopped in repair),-842.94,,-48.96,1131,,,,f1d51a0

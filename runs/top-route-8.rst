@@ -99,5 +99,46 @@ Second placement
 
 The box now stands with its west edge 20 um east of the routing column and
 its foot 5 um above the keep-out (x 690.7 to 730.9 um, y 172.8 to 194.4 um),
-so that the words have room to turn out of the column. Placement through
-global routing runs again from this change (run top-route-9).
+so that the words have room to turn out of the column. Run top-route-9 placed
+the top again from this change (7 threads) through global routing::
+
+    Packed 1188 flip-flops into 690.77 172.80 730.89 194.40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner setup, fast corner hold, estimates)
+     - top-route-8
+     - top-route-9
+   * - Placement (ideal clock)
+     - +26.57 ps, hold +21.06 ps
+     - +15.04 ps, hold +20.73 ps
+   * - After the tree and repair
+     - -6.91 ps (TNS -44.2 ps), hold +4.99 ps
+     - -0.74 ps (TNS -0.74 ps), hold +9.27 ps
+   * - Shift-mode hold
+     - +10.02 ps
+     - +10.03 ps
+   * - Global routing, 10 extra iterations
+     - 4,791 tracks
+     - 1,131 tracks
+   * - On the global routes, before repair
+     - -713.6 ps, hold -25.2 ps
+     - -842.9 ps, hold -49.0 ps
+
+Its global routing::
+
+    M6             3480113        452197           12.99%             3 /  0 / 1066
+    Total         29729371       4671355           15.71%             8 /  7 / 1131
+
+    Horizontal   x   625.0-  650.0  y   150.0-  175.0  379
+    Horizontal   x   625.0-  650.0  y   125.0-  150.0  258
+    Horizontal   x   625.0-  650.0  y   100.0-  125.0  195
+    Horizontal   x   625.0-  650.0  y   175.0-  200.0  155
+
+The turn into the box is clear; what is left is horizontal, almost all on M6,
+in the gcells over slice 3's east edge beside the routing column, where wires
+step between the column and M7 over the slice. The stage wrote its global
+routes (``5_1_groute_unrepaired.odb``) and was stopped in its repair at the
+end of the session. The five worst paths that the stage reports were all of
+the APB clock (pclk) and met; the clk paths behind -842.9 ps were not read.

@@ -108,8 +108,12 @@ foreach inst $latches {
 # Repair slew and capacitance on the extracted wires, the scan enables' too: repair skips a net
 # under case analysis (29 scan-enable pins at 359 ps against 320 on the slice, run
 # slice_route_r7), so scan_en's case analysis is lifted for this repair
+# The repair judges the wires of the last route, and every net is routed again after it, so it
+# keeps 10% off the slew and capacitance limits: without the margin, the new route took 22 pins
+# of the slice (a BUFx2 fanout buffer's 23 loads and others) to 330 ps against 320 (run
+# slice_route_r9), where the route before had left them under.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Functional mode: setup at the slow corner, then hold at both

@@ -10,12 +10,12 @@ Eight identical hardened slices (`rfe_slice`, six SRAMs each) sit under the
 top level `rfe_top`. The design is built in ASAP7 at 870 MHz (1.149 ns) and is
 to reach 900 MHz (1.111 ns) by timing ECO.
 
-<img src="doc/images/rfe_top_repaired.png" alt="rfe_top after the clock tree and repair: two rows of four slices, strips around them, the keep-out at the south-east corner" width="480">
+<img src="doc/images/rfe_top_repaired.png" alt="rfe_top after the clock tree and repair: two rows of four slices, strips around them, the keep-out at the south-east corner with the dispatch box above it" width="480">
 
-*The top after its clock tree and repair (run `top-route-3`, commit 70bb86a):
+*The top after its clock tree and repair (run `top-route-9`, commit f1d51a0):
 two rows of four slices with the north row mirrored, the west, south and
 north strips, the routing column and east strip, and the keep-out at the
-south-east corner. The slice after global routing is in
+south-east corner, with the south row's dispatch box just above it. The slice after global routing is in
 `doc/images/rfe_slice_groute.png` (the database of run slice_route_r3,
 which run slice_route_r4 routed in detail); the placed pictures of both levels are
 `doc/images/rfe_top_placed.png` and `doc/images/rfe_slice_placed.png`. All
@@ -24,7 +24,7 @@ are made by `scripts/layout_picture.tcl`.*
 <img src="doc/images/rfe_slice_routed.png" alt="rfe_slice routed after its ECO stage: six memories in three columns, the cells between them, the pins on the south edge" width="320">
 
 *The slice routed with no router violation and taken through its ECO stage,
-with fill (run `slice_route_r7`, commit 725481f): the memories in three
+with fill (run `slice_route_r9`, commit f1d51a0): the memories in three
 columns from the far edge, the pins along the south edge.*
 
 ## Status
@@ -33,17 +33,21 @@ Nothing is signed off yet. The RTL is frozen at commit 01cbaf0 (see the
 specification, RTL freeze), with one change after it, 2d1740b, whose reason
 was a failing test (the slice's credit assertions, which the top's
 gate-level runs tripped before reset). The slice routes with no router
-violation in 56 minutes once the clock tree's non-default rules are taken
-off, and went through its ECO stage to GDS and views; a full `signoff` run
-on it passes slack in both modes and 21 other checks, and leaves routing,
-DRC, LVS, one clock pin's slew and the scan enable's slew open (run
-slice_route_r7). Most of the layout misses come from the ECO stage writing
-its database after an extraction, which drops the router's patches; the
-stage is fixed (commit 2f47bd2) and not yet rerun. The top is placed, has
-its scan chains, clock tree and repair in both modes (setup -14.0 ps after
-repair); its global routing overflows at the south dispatch merge box
-(2,375 tracks, run top-route-7) and it is not routed in detail. Every miss
-stands in `signoff/pending` with its figure and cause.
+violation, goes through its ECO stage (repair on the extracted wires, then a
+new detailed route, again with no violation) to GDS and views, and a full
+`signoff` run on the result passes every check but one: slack in both modes,
+routing, DRC, LVS, clocks, IR drop, power and the rest pass, and the
+electrical check finds 22 pins at up to 330.5 ps slew against 320 (run
+slice_route_r9). The stage's repair now keeps a margin off those limits; its
+run (slice_route_r10) was stopped by the kernel for memory before its route
+ended, so the margin is not yet run. The top
+is placed with its dispatch merge beside its lanes and has its scan chains,
+clock tree and repair in both modes (setup -0.74 ps after repair, run
+top-route-9); its global routing overflowed by 4,791 tracks where the south
+row's words turn out of the routing column (run top-route-8), the box has
+moved, and the top is not routed in detail, so it has no GDS and no full
+sign-off run. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
 benches were rerun on 2d1740b and pass; the top's mutants on e476c51), flow figures from the run named in
@@ -57,26 +61,26 @@ decided something have a record in `runs/`.
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency` |
 | Slice timing, 870 MHz, placed | slow corner, within 57 ps at placement | +0.7 ps, ideal clock | `slice_route_r6` |
 | Slice timing after the tree and global route | slow corner setup, fast corner hold, estimated parasitics | setup 0.0 ps, hold +3.3 ps; shift mode hold +5.0 ps | `slice_route_r6` |
-| Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | passes: setup +3.5 ps (slow), hold +1.9 ps (fast), 54,148 endpoints, after the ECO stage (before it: setup -12.0 ps, hold -7.1 ps on the stage's own extraction) | `slice_route_r7` |
-| Slice clock tree | sign-off limits | skew and port registers pass; clock-pin slew 65.0 ps on 1 of 12,782 pins (a lockup latch), limit 60 (103.7 ps on 9 pins in `slice_route_r6`); own script on the final database: skew 67.2 ps, insertion 291.2 to 358.4 ps, port registers 305.7 to 345.4 ps | `slice_route_r7`, `make clock-slice` |
-| Slice power and IR drop | IR drop at most 1% | 39.9 mW on the workload (memories 30.0 mW); static drop passes | `slice_route_r7` (sign-off) |
-| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +13.82 ps, ideal clock, the views of the slice's first routed database | `top-route-7` |
+| Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | passes: setup +5.4 ps (slow), hold +4.6 ps (fast), 54,148 endpoints, after the ECO stage (before it: setup -12.0 ps, hold -7.1 ps on the stage's own extraction) | `slice_route_r9` |
+| Slice clock tree | sign-off limits | passes, skew, port registers and clock-pin slew (62.3 ps on 2 of 12,782 pins in `slice_route_r8`, a wide leaf that this route leaves under 60; 65.0 ps at a lockup latch in `slice_route_r7`); own script on the database of `slice_route_r7`: skew 67.2 ps, insertion 291.2 to 358.4 ps, port registers 305.7 to 345.4 ps, not rerun on the final one | `slice_route_r9`, `make clock-slice` |
+| Slice power and IR drop | IR drop at most 1% | 39.9 mW on the workload (memories 30.0 mW); static drop passes | `slice_route_r9` (sign-off) |
+| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +15.04 ps, ideal clock, the views of the slice's first routed database | `top-route-9` |
 | Top clock tree | sign-off limits | skew 118 ps, insertion 838 to 956 ps, slices' registers 2 to 20 ps after the top's, worst clock slew 40 ps (`top-cts-1`); branches balanced to 990.7 ps in `top-route-5` | `top-cts-1`, `top-route-5` |
-| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -14.0 ps (TNS -0.57 ns; the dispatch merge's row arbiter into its lanes; -58.1 ps in `top-route-5`), hold +7.4 ps; shift-mode hold +10.0 ps | `top-route-7` |
+| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -0.74 ps (TNS -0.74 ps), with the south dispatch box at the foot of its lanes (-14.0 ps in `top-route-7`, -58.1 ps in `top-route-5`), hold +9.27 ps; shift-mode hold +10.03 ps | `top-route-9` |
 | 900 MHz by ECO | signed off at 1.111 ns | not started | |
-| SLVT share | at most 25% per level | slice 12.1% after the ECO stage; top 14.1% synthesized | `slice_route_r7`, `top-synth-7` |
+| SLVT share | at most 25% per level | slice 12.1% after the ECO stage (not measured again on the final database); top 14.1% synthesized | `slice_route_r7`, `top-synth-7` |
 | Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,472 um2), core 28,724 um2; utilization 58.7% after the ECO stage (64,654 cells) | `slice_route_r7` (`make -C flow/slice measure`, sign-off) |
 | Top floorplan | channels at most 12 um, keep-out of one fifth of the width | die 838.512 x 537.300 um (450,532 um2), channels 10.0 and 10.3 um, keep-out 167.7 um square; utilization of the core 58.6% (cells, taps and slices), of the rows 7.5% (63,898 own cells after repair) | top floorplan check, `top-route-3` (`make -C flow/top measure`) |
 | Slice size (estimate 28,000) | planned | 55,689 cells synthesized | `slice_route_r6` |
 | Top's own size (estimate 18,000) | planned | 48,750 cells synthesized | `top-route-4` |
-| Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r7`), top 99.73% and 99.68% (bench of commit e476c51) | `make coverage-slice`, `make coverage-top` |
-| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off, `slice_route_r7`), top 28 and 17 (bench of commit e476c51) | `make test` (`runs/mutants.rst`) |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist); top 22 of 22 on the database after repair, with the bench before commit e476c51 | `slice_route_r7`, `top-route-5` (`runs/top-route-4.rst`) |
+| Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r9`), top 99.73% and 99.68% (bench of commit e476c51) | `make coverage-slice`, `make coverage-top` |
+| Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off passes, `slice_route_r9`), top 28 and 17 (bench of commit e476c51) | `make test` (`runs/mutants.rst`) |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist, `slice_route_r9`); top 22 of 22 on the database after repair, with the bench before commit e476c51 | `slice_route_r7`, `top-route-5` (`runs/top-route-4.rst`) |
 | Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
 | Four-state reset | no unknown control output after reset | passes at both levels | `make xsim-slice`, `make xsim-top` |
-| Slice detailed routing | no violation | the router ends with none (7 passes, 56 min on 10 threads, and again in the ECO stage); on the final database sign-off's routing check finds 19,447 M2 minimum-area and 6,216 corner-spacing violations and the deck 18,714 markers in 63 of 315 windows (V1 enclosure 17,521), most likely the patches lost to the ECO stage's extraction; LVS: 12 M2 shapes missing from the GDS | `slice_route_r7` |
-| Top global routing | no overflow | 2,375 tracks after 50 extra iterations, nearly all at the south dispatch merge box against the die's edge (111 in `top-route-5`, then at the ingress pins, now spaced) | `top-route-7` |
-| Full `signoff` run, slice (final database) | SIGNOFF PASS | SIGNOFF FAIL: 22 passed (lock, design, size, structure, equiv, placement, grid, bench, power, parasitics, corners, crossings, coverage, macros, gatesim, ir, exceptions, constrained, sdc, mutants, rtl, goals); failed: slack, only because its pending row is now to be removed (done); open: routing, drc, lvs, clocks, electrical | `signoff run signoff/rfe_slice.toml -j 10 --record` (`runs/slice_route_r7.rst`) |
+| Slice detailed routing | no violation | the router ends with none (7 passes, 56 min on 10 threads; again in the ECO stage, 5 passes, 57 min); on the final database sign-off's routing, DRC (63 of 315 windows) and LVS checks pass, since the ECO stage writes its database before extracting (`slice_route_r8`) | `slice_route_r9` |
+| Top global routing | no overflow | 1,131 tracks after 10 extra iterations, 1,066 of them on M6 over slice 3's east edge beside the routing column (4,791 in `top-route-8` at the box's corner in the column; 2,375 in `top-route-7` at the box against the die's edge) | `top-route-9` |
+| Full `signoff` run, slice (final database) | SIGNOFF PASS | SIGNOFF FAIL: 26 passed (slack, routing, drc, lvs and the rest); failed: clocks, only because its pending row found nothing to hold (removed); open: electrical, 22 pins at up to 330.5 ps slew against 320 | `signoff run signoff/rfe_slice.toml -j 6 --record` (`runs/slice_route_r9.rst`) |
 | Full `signoff` run, top (database after repair) | SIGNOFF PASS | last full run in `top-route-3`; this session's run of gatesim alone passes 22 of 22; no routed database | `runs/top-route-3.rst`, `runs/top-route-4.rst` |
 | Top DRC, LVS, IR drop, flat timing | sign-off limits | not run: the top is not routed | |
 
@@ -86,20 +90,21 @@ testbenches with their runs passing, coverage above 90% and their mutation
 checks met; constraints of both levels in both modes, passing `signoff
 --early`; synthesis and placement of both levels within the placement
 timing target; scan stitching of both levels, with the chains of both
-levels simulated; gate-level simulation of both levels; sign-off's
-structure, crossings, equivalence and rtl checks; the slice's detailed
-routing with no router violation, and its slack in both modes, power, IR
-drop, parasitics, corners and constraint checks on its final database.
+levels simulated; gate-level simulation of both levels; the slice's
+detailed routing with no router violation, and on its final database every
+sign-off check but electrical: slack in both modes, routing, DRC, LVS,
+clocks, power, IR drop, parasitics, corners, structure, crossings,
+equivalence, rtl and the constraint checks (run slice_route_r9).
 
-Open: the slice's layout checks after the ECO stage (routing, DRC and LVS,
-most likely from the patches that the stage's extraction dropped before its
-database was written; fixed in the stage, not yet rerun), one lockup
-latch's clock-pin slew (65.0 ps against 60) and the scan enable's slew at 29
-pins (the stage's repair now covers it, not yet rerun), see
-`runs/slice_route_r7.rst`. The top: the south dispatch merge box needs
-room off the die's edge (global-route overflow), the row arbiter's -14 ps
-after repair, then detailed routing, fill, GDS, extraction and every layout
-and timing check; flat timing across the hierarchy. The slice
+Open: the slice's electrical check (22 pins at up to 330.5 ps slew against
+320, left by the ECO stage's new route; the stage's repair now keeps a 10%
+margin, not yet run to its end, see `runs/slice_route_r9.rst`). The top:
+its global routing still overflows by 1,131 tracks over slice 3's east edge
+(run top-route-9), its timing on the global routes (-842.9 ps before repair)
+was not read, and its repair on the global routes did not end in 30 minutes
+(run top-route-8); then detailed routing, its ECO stage, fill, GDS,
+extraction and every layout and timing check, and flat timing across the
+hierarchy (its script has never run). The slice
 views come from the functional constraints, so the top's shift mode cannot
 time the chain links between slices through them. The 900 MHz ECO has not
 started. The slice and the top's own logic are about twice the plan's
@@ -108,7 +113,9 @@ array and deeper queues into flip-flops; the specification corrects the
 planned sizes. The locked throughput limit (`bench_descriptors_per_cycle` at
 least 1.99) is looser than the specification's 1.995, which the testbench
 applies. Flow stamps chain on the previous stage's input hash, not its
-output: a change of a configuration file re-runs every stage after it.
+output: a change of a configuration file re-runs every stage after it, and
+a make target that names a stage's database (such as `measure` with
+`MEASURE_ODB`) rebuilds that stage first when its inputs changed.
 
 ## Using the repository
 
