@@ -117,6 +117,57 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock leaves near the clock-pin slew limit step up one buffer size before the new route
+# The new route changes every leaf's wire: run slice_route_r10's left 5 clock pins of one leaf
+# (u_reorder_buffer.current_sa[7]) at 60.746 ps against 60 at the typical corner, where the
+# route before it had left none over (run slice_route_r9). This stage times the slow corner,
+# where the tree buffers' output slew is about 1.43 times the typical one (BUFx8_ASAP7_75t_SL in
+# the kit's SS and TT tables at 23 fF); the wire's share does not scale, so 70 ps here is at most
+# about 54 ps at the typical corner, 10% under the limit. Each leaf whose worst clock pin reads
+# over it gets the next size: BUFx4 to BUFx8, BUFx8 to BUFx12f. The repairs below then see the
+# new clock arrivals, and the legalization and route below take the new sizes.
+proc upsize_clock_leaves {threshold_ps} {
+    set next [dict create BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+    set worst [dict create]
+    set leaves [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set cell [get_full_name $inst]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $cell] || $slew > [dict get $worst $cell]} {
+            dict set worst $cell $slew
+            dict set leaves $cell $inst
+        }
+    }
+    set upsized 0
+    set over 0
+    set top_slew 0
+    foreach cell [dict keys $worst] {
+        set slew [dict get $worst $cell]
+        set top_slew [expr {max($top_slew, $slew)}]
+        if {$slew <= $threshold_ps} {
+            continue
+        }
+        incr over
+        set inst [dict get $leaves $cell]
+        set master [get_property $inst ref_name]
+        if {![dict exists $next $master]} {
+            puts "ECO: clock leaf $cell ($master) at [format %.1f $slew] ps has no larger size"
+            continue
+        }
+        replace_cell $inst [dict get $next $master]
+        puts "ECO: clock leaf $cell $master -> [dict get $next $master] (worst clock pin [format %.1f $slew] ps)"
+        incr upsized
+    }
+    puts [format "ECO: %d clock leaves, worst clock pin %.1f ps, %d over %.0f ps, %d upsized" \
+        [dict size $worst] $top_slew $over $threshold_ps $upsized]
+}
+upsize_clock_leaves 70
+
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -123,7 +123,27 @@ foreach iterm [remove_buffers $clk_net] {
     set tap [expr {[string match ICG* [[$inst getMaster] getName]] ? "clk_gates_$region" : "clk_$region"}]
     set tap_net [$block findNet $tap]
     if {$tap_net eq "NULL"} {
-        error "no tap $tap for the clock pin [$inst getName]/[[$iterm getMTerm] getName]"
+        # A region with no clock gate of its own at the start has no gates' tap (run top-route-12:
+        # gate _76388_ of the column): hang the pin on the nearest tap of its kind
+        lassign [inst_center $inst] x y
+        set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "clk_gates_*" : "clk_*"}]
+        set best_distance Inf
+        foreach candidate $taps {
+            lassign $candidate name tap_x tap_y
+            if {![string match $kind $name] || ([string match clk_gates_* $name] && $kind eq "clk_*")
+                || [string match clk_u_slice_* $name]} {
+                continue
+            }
+            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set tap $name
+            }
+        }
+        set tap_net [$block findNet $tap]
+        if {$tap_net eq "NULL"} {
+            error "no tap for the clock pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
     }
     $iterm connect $tap_net
     puts "Clock pin [$inst getName]/[[$iterm getMTerm] getName] found below the clk pin's repair buffers, moved to $tap"
@@ -141,6 +161,11 @@ set stations [trunk clk_trunk_west $trunk_cell $root {
 lappend stations {*}[trunk clk_trunk_north $trunk_cell $root {
     {110 505} {220 505} {330 505} {440 505} {550 505} {660 505}
     {665 395} {665 285} {665 175}}]
+# A third trunk runs east along the channel between the slice rows from the west trunk's second
+# station, for the taps of the flip-flops in that channel
+set west_310 [lindex [lindex $stations 1] 0]
+lappend stations {*}[trunk clk_trunk_middle $trunk_cell $west_310 {
+    {30 268} {140 268} {250 268} {360 268} {470 268} {580 268}}]
 
 # Feed each tap from its nearest trunk station
 foreach tap $taps {

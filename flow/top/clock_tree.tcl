@@ -1,8 +1,8 @@
 # rfe_top clock tree procedures
 
-# Part of a strip that holds a clk sink at x y (um). The top's cells stand only in the strips
-# around the slices. Each part spans at most about 180 um, so that the tree builder's tree
-# within it stays shallow and even.
+# Part of a strip, or of the channel between the two slice rows, that holds a clk sink at x y
+# (um). The top's cells stand in the strips around the slices and in that channel. Each part
+# spans at most about 180 um, so that the tree builder's tree within it stays shallow and even.
 proc clock_region {x y} {
     if {$x < 40.0} {
         return west_[expr {$y < 180.0 ? 0 : $y < 360.0 ? 1 : 2}]
@@ -14,6 +14,13 @@ proc clock_region {x y} {
         return east_[expr {$y < 390.0 ? 0 : 1}]
     }
     set part [expr {$x < 195.0 ? 0 : $x < 345.0 ? 1 : $x < 500.0 ? 2 : 3}]
+    # The rows in the channel between the two slice rows (263.5 to 273.8 um) hold flip-flops too.
+    # Put in their strip's region, they drew its root over a slice, and the tree from there ran
+    # to both sides of the slice: run top-route-12's tap for south_0 stood at 111.8, 79.1 um, over
+    # slice 0, with its 591 sinks in the south strip and in the channel.
+    if {$y > 262.0 && $y < 275.5} {
+        return middle_$part
+    }
     return [expr {$y < 268.0 ? "south_$part" : "north_$part"}]
 }
 
