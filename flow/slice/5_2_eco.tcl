@@ -117,21 +117,25 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Clock leaves near the clock-pin slew limit step up one buffer size before the new route
-# The new route changes every leaf's wire: run slice_route_r10's left 5 clock pins of one leaf
-# (u_reorder_buffer.current_sa[7]) at 60.746 ps against 60 at the typical corner, where the
-# route before it had left none over (run slice_route_r9). This stage times the slow corner,
-# where the tree buffers' output slew is about 1.43 times the typical one (BUFx8_ASAP7_75t_SL in
-# the kit's SS and TT tables at 23 fF); the wire's share does not scale, so 70 ps here is at most
-# about 54 ps at the typical corner, 10% under the limit. Each leaf whose worst clock pin reads
-# over it gets the next size: BUFx4 to BUFx8, BUFx8 to BUFx12f. The repairs below then see the
-# new clock arrivals, and the legalization and route below take the new sizes.
-proc upsize_clock_leaves {threshold_ps} {
+# Clock leaves near the clock-pin slew limit get a stronger drive before the new route
+# The new route changes every leaf's wire. Run slice_route_r10's left 5 clock pins of one leaf
+# (u_reorder_buffer.current_sa[7] and its neighbours, on clknet_1_1__leaf__53234_) at 60.746 ps
+# against 60 at the typical corner; run slice_route_r11 repeated r10 to the picosecond. On r11's
+# final database this stage's slow-corner timing reads 65.0 ps on the same pin, so sign-off's
+# typical-corner figure is about 0.93 times this one on that wire-bound leaf, and a first
+# threshold of 70 ps here caught nothing. At 55 ps here (about 51 ps at sign-off, 15% under the
+# limit) a leaf gets the next buffer size (BUFx4 to BUFx8, BUFx8 to BUFx12f); a leaf that already
+# has the largest, as that one does (a level-1 BUFx12f driving its flip-flops over a long wire),
+# gets a BUFx12f of its own at the centroid of its sinks, which then drive the short wire. The
+# repairs below see the new clock arrivals, and the legalization and route below take the cells.
+proc strengthen_clock_leaves {threshold_ps} {
     set next [dict create BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
     set worst [dict create]
     set leaves [dict create]
+    set nets [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
             continue
         }
@@ -141,9 +145,11 @@ proc upsize_clock_leaves {threshold_ps} {
         if {![dict exists $worst $cell] || $slew > [dict get $worst $cell]} {
             dict set worst $cell $slew
             dict set leaves $cell $inst
+            dict set nets $cell [get_full_name $net]
         }
     }
     set upsized 0
+    set buffered 0
     set over 0
     set top_slew 0
     foreach cell [dict keys $worst] {
@@ -155,18 +161,41 @@ proc upsize_clock_leaves {threshold_ps} {
         incr over
         set inst [dict get $leaves $cell]
         set master [get_property $inst ref_name]
-        if {![dict exists $next $master]} {
-            puts "ECO: clock leaf $cell ($master) at [format %.1f $slew] ps has no larger size"
+        if {[dict exists $next $master]} {
+            replace_cell $inst [dict get $next $master]
+            puts "ECO: clock leaf $cell $master -> [dict get $next $master] (worst clock pin [format %.1f $slew] ps)"
+            incr upsized
             continue
         }
-        replace_cell $inst [dict get $next $master]
-        puts "ECO: clock leaf $cell $master -> [dict get $next $master] (worst clock pin [format %.1f $slew] ps)"
-        incr upsized
+        if {![string match BUF* $master]} {
+            puts "ECO: clock leaf $cell ($master) at [format %.1f $slew] ps left as it is"
+            continue
+        }
+        # A buffer of its own at the centroid of the leaf's sinks
+        set net [[ord::get_db_block] findNet [dict get $nets $cell]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr sinks
+            }
+        }
+        set x [ord::dbu_to_microns [expr {round($sum_x / $sinks)}]]
+        set y [ord::dbu_to_microns [expr {round($sum_y / $sinks)}]]
+        insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+            -buffer_name ${cell}_leaf -location [list $x $y]
+        puts [format "ECO: clock leaf %s (%s) at %.1f ps: BUFx12f at %.2f %.2f um ahead of its %d sinks" \
+            $cell $master $slew $x $y $sinks]
+        incr buffered
     }
-    puts [format "ECO: %d clock leaves, worst clock pin %.1f ps, %d over %.0f ps, %d upsized" \
-        [dict size $worst] $top_slew $over $threshold_ps $upsized]
+    puts [format "ECO: %d clock leaves, worst clock pin %.1f ps, %d over %.0f ps, %d upsized, %d buffered" \
+        [dict size $worst] $top_slew $over $threshold_ps $upsized $buffered]
 }
-upsize_clock_leaves 70
+strengthen_clock_leaves 55
 
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"

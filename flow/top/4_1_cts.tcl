@@ -162,10 +162,12 @@ lappend stations {*}[trunk clk_trunk_north $trunk_cell $root {
     {110 505} {220 505} {330 505} {440 505} {550 505} {660 505}
     {665 395} {665 285} {665 175}}]
 # A third trunk runs east along the channel between the slice rows from the west trunk's second
-# station, for the taps of the flip-flops in that channel
-set west_310 [lindex [lindex $stations 1] 0]
-lappend stations {*}[trunk clk_trunk_middle $trunk_cell $west_310 {
-    {30 268} {140 268} {250 268} {360 268} {470 268} {580 268}}]
+# station, for the taps of any flip-flops in that channel (placement keeps logic out of it)
+if {[llength [lsearch -all -glob [lmap tap $taps {lindex $tap 0}] clk*_middle_*]]} {
+    set west_310 [lindex [lindex $stations 1] 0]
+    lappend stations {*}[trunk clk_trunk_middle $trunk_cell $west_310 {
+        {30 268} {140 268} {250 268} {360 268} {470 268} {580 268}}]
+}
 
 # Feed each tap from its nearest trunk station
 foreach tap $taps {

@@ -7,6 +7,13 @@
 source [file join [file dirname [info script]] tech.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
 read_db $::env(PNR_DIR)/5_2_droute.odb
+
+# TOP_ECO=skip: a first layout takes the routed database on to fill and GDS as it is
+if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "skip"} {
+    puts "ECO stage skipped (TOP_ECO=skip): the routed database goes on unchanged"
+    write_db $::env(PNR_DIR)/5_2_eco.odb
+    exit
+}
 set ::clock_tree_built 1
 set_layers
 set_dont_use $dont_use_cells
@@ -142,7 +149,7 @@ eco_destroy_all_wires
 set_routing_layers -signal M2-M7
 detailed_route \
     -output_drc $::env(PNR_DIR)/5_2_eco_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ? $::env(DROUTE_END_ITER) : 64}] \
     -or_seed 1 \
     -verbose 1
 if {![design_is_routed]} {

@@ -276,6 +276,52 @@ lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.cou
     u_apb_regs.slices_done* u_apb_regs.u_req_* u_apb_regs.u_ack_sync* u_apb_regs.apb_*
     u_apb_regs.sa_result* u_apb_regs.req_* u_apb_regs.pready_q*}]
 
+# Keep logic out of the rows in the channel between the two slice rows while placing: they are
+# there for the repeaters that repair puts on the wires crossing both rows. Open to the placer,
+# the channel filled with logic of both rows at its west end, and global routing overflowed by
+# 61,143 tracks, 51,935 of them on M6, most at x 25 to 125 um around the channel (run
+# top-route-12, first placement; 1,096 in top-route-10 without rows there). A placement blockage
+# over it was not enough: the global placer left cells in it, and legalizing failed on 223 of
+# them (DPL-0036, second placement). The channel's rows are taken out while the logic is placed
+# and legalized, as in the floorplan of run top-route-10, and put back before the later stages'
+# repairs; their tap cells stay where they are.
+set south_top {}
+set north_foot {}
+set slices_west {}
+set slices_east {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rfe_slice"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set south_top [expr {$south_top eq {} ? [$box yMax] : max($south_top, [$box yMax])}]
+    } else {
+        set north_foot [expr {$north_foot eq {} ? [$box yMin] : min($north_foot, [$box yMin])}]
+    }
+    set slices_west [expr {$slices_west eq {} ? [$box xMin] : min($slices_west, [$box xMin])}]
+    set slices_east [expr {$slices_east eq {} ? [$box xMax] : max($slices_east, [$box xMax])}]
+}
+if {$south_top eq {} || $north_foot eq {} || $north_foot <= $south_top} {
+    error "place: no channel between the slice rows"
+}
+set channel_rows {}
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] >= $south_top && [$box yMax] <= $north_foot && $center_x > $slices_west && $center_x < $slices_east} {
+        lappend channel_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+            [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+        odb::dbRow_destroy $row
+    }
+}
+if {![llength $channel_rows]} {
+    error "place: no rows in the channel between the slice rows"
+}
+puts [format "Channel between the slice rows (x %.2f to %.2f, y %.2f to %.2f um): %d rows out while placing" \
+    [ord::dbu_to_microns $slices_west] [ord::dbu_to_microns $slices_east] \
+    [ord::dbu_to_microns $south_top] [ord::dbu_to_microns $north_foot] [llength $channel_rows]]
+
 # Place the logic roughly without the pins, then place the pins near their logic
 global_placement -skip_io -skip_nesterov_place
 source [file join [file dirname [info script]] pins.tcl]
@@ -306,6 +352,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
+
+# Put the channel's rows back, for the repairs of the later stages
+foreach row $channel_rows {
+    lassign $row name site x y orient direction count spacing
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient $direction $count $spacing
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -316,4 +368,17 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_design_area
+
+# Count the cells in the channel between the slice rows (its tap cells aside)
+set channel_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= $south_top && [$box yMax] <= $north_foot} {
+        incr channel_cells
+    }
+}
+puts "Cells in the channel between the slice rows: $channel_cells"
 write_db $::env(PNR_DIR)/3_place.odb
