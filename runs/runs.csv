@@ -80,3 +80,10 @@ top-route-10,rfe_top,global route (M2 at half its tracks; channels closed; resis
 top-route-11,rfe_top,detailed placement (rows between the two slice rows; pin registers at their slices' pins),20.97,0.00,20.11,,,,,
 slice_route_r10,rfe_slice,sign-off on the final database (ECO repair with 10% margin; electrical passes; clocks open: 5 clock pins 60.746 ps),5.8,,3.6,,0,10456,,17994b2
 top-route-10,rfe_top,detailed route (stopped after 2 passes when the session ended),,,,,5402,,,4967429
+slice_route_r11,rfe_slice,ECO stage (rebuilt from synthesis; r10's figures again; leaf check at 70 ps changed nothing),5.8,0.0,2.4,,0,10456,64724,d8d8d75
+slice_route_r12,rfe_slice,sign-off on the final database (6 clock leaves buffered; SIGNOFF PASS),6.86,,3.72,,0,10457.7,64732,ec01377
+top-route-12,rfe_top,global route (first placement; channel between the slice rows open to logic),-475.17,-306961.66,-85.00,61143,,,,d8d8d75
+top-route-12,rfe_top,detailed placement (third placement; channel rows out while placing),16.06,0.00,20.67,,,,,ec01377
+top-route-12,rfe_top,repair after the tree (shift hold +10.32),-0.05,-0.05,8.69,,,,,ec01377
+top-route-12,rfe_top,global route (10 extra iterations; resistance-aware; no repair),-476.05,-217221.50,-36.76,483,,,,ec01377
+top-route-12,rfe_top,detailed route (pass 0 only: killed out of memory in pass 1; pass 0 snapshot taken on),,,,,30161,,,ec01377

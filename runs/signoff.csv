@@ -1,17 +1,17 @@
 name,figure,value
 rfe_slice,bench_packet_interval_cycles,3
-rfe_slice,cell_area_um2,10456
+rfe_slice,cell_area_um2,10457.7
 rfe_slice,core_area_um2,28724.2
 rfe_slice,die_area_um2,29471.7
 rfe_slice,excepted_endpoints,0
 rfe_slice,exceptions,2
-rfe_slice,hold_slack_ns,0.003615
+rfe_slice,hold_slack_ns,0.003718
 rfe_slice,period_ns,1.149
-rfe_slice,power_mw,39.9339
-rfe_slice,setup_slack_ns,0.005824
+rfe_slice,power_mw,39.938
+rfe_slice,setup_slack_ns,0.00686
 rfe_slice,synth_cells,55689
 rfe_slice,timed_endpoints,54148
-rfe_slice,wire_length_um,650685
+rfe_slice,wire_length_um,650831
 rfe_top,bench_descriptors_per_cycle,2
 rfe_top,bench_dispatch_latency_cycles,15
 rfe_top,bench_held_port_release_per_cycle,0.468
