@@ -10,46 +10,56 @@ Eight identical hardened slices (`rfe_slice`, six SRAMs each) sit under the
 top level `rfe_top`. The design is built in ASAP7 at 870 MHz (1.149 ns) and is
 to reach 900 MHz (1.111 ns) by timing ECO.
 
-<img src="doc/images/rfe_top_repaired.png" alt="rfe_top after the clock tree and repair: two rows of four slices, strips around them, the keep-out at the south-east corner with the dispatch box above it" width="480">
+<img src="doc/images/rfe_top_routed.png" alt="rfe_top after its first detailed routing pass: two rows of four slices, the strips around them full of wires, the keep-out at the south-east corner" width="480">
 
-*The top after its clock tree and repair (run `top-route-9`, commit f1d51a0):
-two rows of four slices with the north row mirrored, the west, south and
-north strips, the routing column and east strip, and the keep-out at the
-south-east corner, with the south row's dispatch box just above it. The slice after global routing is in
-`doc/images/rfe_slice_groute.png` (the database of run slice_route_r3,
-which run slice_route_r4 routed in detail); the placed pictures of both levels are
-`doc/images/rfe_top_placed.png` and `doc/images/rfe_slice_placed.png`. All
-are made by `scripts/layout_picture.tcl`.*
+*The top's first layout (run `top-route-12`, commit ec01377): two rows of
+four slices with the north row mirrored, the west, south and north strips,
+the routing column and east strip, and the keep-out at the south-east
+corner. It is detailed routing's first pass only, with its 30,161 router
+violations left in. The top after its tree and repair of an earlier run is
+`doc/images/rfe_top_repaired.png` (`top-route-9`), the slice after global
+routing `doc/images/rfe_slice_groute.png` (`slice_route_r3`); the placed
+pictures of both levels are `doc/images/rfe_top_placed.png` and
+`doc/images/rfe_slice_placed.png`. All are made by
+`scripts/layout_picture.tcl`.*
 
 <img src="doc/images/rfe_slice_routed.png" alt="rfe_slice routed after its ECO stage: six memories in three columns, the cells between them, the pins on the south edge" width="320">
 
-*The slice routed with no router violation and taken through its ECO stage,
-with fill (run `slice_route_r10`, commit 17994b2): the memories in three
-columns from the far edge, the pins along the south edge.*
+*The slice signed off (run `slice_route_r12`, commit ec01377): routed with
+no router violation, through its ECO stage, with fill; the memories in
+three columns from the far edge, the pins along the south edge.*
 
 ## Status
 
-Nothing is signed off yet. The RTL is frozen at commit 01cbaf0 (see the
-specification, RTL freeze), with one change after it, 2d1740b, whose reason
-was a failing test (the slice's credit assertions, which the top's
-gate-level runs tripped before reset). The slice routes with no router
-violation, goes through its ECO stage (repair on the extracted wires with a
-10% margin off the slew and capacitance limits, then a new detailed route,
-again with no violation) to GDS and views, and a full `signoff` run on the
-result (run slice_route_r10) passes every check but one: slack in both
-modes, electrical, routing, DRC, LVS, IR drop, power and the rest pass, and
-the clock check finds 5 clock pins of one leaf at 60.746 ps slew against 60
-at the typical corner. The top's global routes were read (run top-route-10):
-a south slice's release ran up a channel on M3 and the pin registers stood
-far from their pins, which gave -842.9 ps; with resistance-aware global
-routing, M2 at half its tracks and the channels closed, the same placement
-reads -329.8 ps and overflows by 1,096 tracks, and its detailed routing was
-stopped after two passes (5,402 violations) when the session ended. A new
-floorplan and placement (rows in the channel between the slice rows, pin
-registers at their slices' pins; run top-route-11) placed at +20.97 ps and
-was stopped in hold repair after the tree. The top has no GDS and no full
-sign-off run. Every miss stands in `signoff/pending` with its figure and
-cause.
+**The slice is signed off**: a full `signoff run signoff/rfe_slice.toml`
+on the final database of run slice_route_r12 ends in SIGNOFF PASS (28
+checks passed; setup +6.86 ps, hold +3.72 ps, no clock pin over 60 ps). The
+ECO stage now gives each clock leaf that reads over 55 ps at the slow corner
+a stronger drive before its new route; run r10's 5 clock pins at 60.746 ps
+came from a level-1 BUFx12f driving its flip-flops over a long wire. The
+RTL is frozen at commit 01cbaf0 (see the specification, RTL freeze), with
+one change after it, 2d1740b, whose reason was a failing test (the slice's
+credit assertions, which the top's gate-level runs tripped before reset).
+
+**The top has its first layout and its first full sign-off run, and is far
+from signed off.** Run top-route-12 gave the channel between the slice rows
+clock regions of its own and kept it free of logic while placing (global
+routing then overflowed by 483 tracks, against 1,096 in top-route-10 and
+61,143 with the channel open to logic); it reached setup -0.05 ps and hold
++8.69 ps after its tree and repair on estimates. Its detailed routing ran one
+pass (30,161 violations) before its second pass was killed out of memory,
+and that pass went on to fill and GDS with the ECO stage skipped. The full
+sign-off run of that layout (both modes, final slice views) passes bench,
+gatesim, equivalence, rtl, coverage, mutants, crossings, structure,
+placement, power, grid, parasitics, corners and exceptions, and leaves open
+slack (setup -399.0 ps on a completion lane into slice 0, hold -79.6 ps),
+electrical (one tie cell driving 322 loads), clocks, IR drop (19.6% along
+the north slices' edge), LVS and routing (shorts of the unfinished route),
+DRC, the scan ports' constraints and the slice LEF, which differs from the
+trial LEF the layout was made with. Flat timing across the hierarchy ran
+for the first time: setup -448.9 ps, hold -32.1 ps. Every miss stands in
+`signoff/pending` with its figure and cause, and `runs/top-route-12.rst` has
+the run.
 
 Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
 benches were rerun on 2d1740b and pass; the top's mutants on e476c51), flow figures from the run named in
@@ -63,29 +73,29 @@ decided something have a record in `runs/`.
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency` |
 | Slice timing, 870 MHz, placed | slow corner, within 57 ps at placement | +0.7 ps, ideal clock | `slice_route_r6` |
 | Slice timing after the tree and global route | slow corner setup, fast corner hold, estimated parasitics | setup 0.0 ps, hold +3.3 ps; shift mode hold +5.0 ps | `slice_route_r6` |
-| Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | passes: setup +5.8 ps (slow), hold +3.6 ps (fast), 54,148 endpoints, after the ECO stage (before it: setup -12.0 ps, hold -7.1 ps on the stage's own extraction) | `slice_route_r10` |
-| Slice clock tree | sign-off limits | fails: clock-pin slew 60.746 ps on 5 of 12,782 pins of one leaf at the typical corner (none in `slice_route_r9`, 62.3 ps on 2 pins in `slice_route_r8`); skew and port registers pass; own script on the final database: skew 65.3 ps, insertion 291.6 to 356.9 ps, port registers 304.5 to 344.5 ps | `slice_route_r10`, `make clock-slice` |
-| Slice power and IR drop | IR drop at most 1% | 39.9 mW on the workload (memories 30.0 mW); static drop passes | `slice_route_r10` (sign-off) |
-| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +15.04 ps, ideal clock, the views of the slice's first routed database | `top-route-9` |
-| Top clock tree | sign-off limits | skew 118 ps, insertion 838 to 956 ps, slices' registers 2 to 20 ps after the top's, worst clock slew 40 ps (`top-cts-1`); branches balanced to 990.7 ps in `top-route-5` | `top-cts-1`, `top-route-5` |
-| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -0.74 ps (TNS -0.74 ps), with the south dispatch box at the foot of its lanes (-14.0 ps in `top-route-7`, -58.1 ps in `top-route-5`), hold +9.27 ps; shift-mode hold +10.03 ps | `top-route-9` |
+| Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | passes: setup +6.86 ps (slow), hold +3.72 ps (fast), 54,148 endpoints, after the ECO stage (before it: setup -12.0 ps, hold -7.1 ps on the stage's own extraction) | `slice_route_r12` |
+| Slice clock tree | sign-off limits | passes (slew, skew and port registers, both modes); own script on the final database: skew 66.5 ps, insertion 291.1 to 357.6 ps, port registers 304.3 to 343.9 ps; `slice_route_r10` had 5 clock pins at 60.746 ps, fixed by the ECO stage's leaf step | `slice_route_r12`, `make clock-slice` |
+| Slice power and IR drop | IR drop at most 1% | 39.94 mW on the workload (memories 30.0 mW); static drop passes | `slice_route_r12` (sign-off) |
+| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +16.06 ps, ideal clock, trial slice views from slice run r11 after its tree | `top-route-12` |
+| Top clock tree | sign-off limits | fails on the first layout: clock-pin slew 63.253 ps on 10 of 14,591 pins, port-register skew 73.6 ps against 57.45; own script: skew 224.3 ps, insertion 806.9 to 1,031.2 ps, slices' port registers 0.3 to 50.2 ps before the top's; branches balanced to 953.4 ps | `top-route-12`, `make clock-top` |
+| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -0.05 ps (TNS -0.05 ps), hold +8.69 ps; shift-mode hold +10.32 ps | `top-route-12` |
 | 900 MHz by ECO | signed off at 1.111 ns | not started | |
-| SLVT share | at most 25% per level | slice 12.1% after the ECO stage; top 14.1% synthesized | `slice_route_r10`, `top-synth-7` |
-| Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,472 um2), core 28,724 um2; utilization 58.7% after the ECO stage (64,724 cells; 95.9% with fill) | `slice_route_r10` (`scripts/slice/measure.tcl` on the stage's database, sign-off) |
+| SLVT share | at most 25% per level | slice 12.1% after the ECO stage; top 14.1% synthesized | `slice_route_r12`, `top-synth-7` |
+| Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,472 um2), core 28,724 um2; utilization 58.7% after the ECO stage (64,732 cells; about 96% with fill) | `slice_route_r12` (`scripts/slice/measure.tcl` on the stage's database, sign-off) |
 | Top floorplan | channels at most 12 um, keep-out of one fifth of the width | die 838.512 x 537.300 um (450,532 um2), channels 10.0 and 10.3 um, keep-out 167.7 um square; utilization of the core 58.6% (cells, taps and slices), of the rows 7.5% (63,898 own cells after repair) | top floorplan check, `top-route-3` (`make -C flow/top measure`) |
 | Slice size (estimate 28,000) | planned | 55,689 cells synthesized | `slice_route_r6` |
 | Top's own size (estimate 18,000) | planned | 48,750 cells synthesized | `top-route-4` |
 | Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r9`), top 99.73% and 99.68% (bench of commit e476c51) | `make coverage-slice`, `make coverage-top` |
 | Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off passes, `slice_route_r9`), top 28 and 17 (bench of commit e476c51) | `make test` (`runs/mutants.rst`) |
-| Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist, `slice_route_r9`); top 22 of 22 on the database after repair, with the bench before commit e476c51 | `slice_route_r7`, `top-route-5` (`runs/top-route-4.rst`) |
+| Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist, sign-off of `slice_route_r12`); top 22 of 22 on the first layout's netlist (sign-off of `top-route-12`) | `signoff run` (gatesim) |
 | Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
 | Four-state reset | no unknown control output after reset | passes at both levels | `make xsim-slice`, `make xsim-top` |
-| Slice detailed routing | no violation | the router ends with none (7 passes, 56 min on 10 threads; again in the ECO stage, 5 passes, 57 min); on the final database sign-off's routing, DRC (63 of 315 windows) and LVS checks pass, since the ECO stage writes its database before extracting (`slice_route_r8`) | `slice_route_r9` |
-| Top global routing | no overflow | 1,096 tracks after 10 extra iterations, 1,034 of them on M6 over slice 3's east edge beside the routing column (1,131 in `top-route-9`; 4,791 in `top-route-8`); setup on the global routes -329.8 ps (-842.9 ps in `top-route-9`) | `top-route-10` (`runs/top-route-10.rst`) |
-| Top detailed routing | no violation | stopped after 2 passes (30,679 then 5,402 violations, 2 h 5 min on 6 threads, 28.7 GB) when the session ended; the passes' databases are kept in the build folder | `top-route-10` |
-| Full `signoff` run, slice (final database) | SIGNOFF PASS | SIGNOFF FAIL: 26 passed (slack, routing, drc, lvs and the rest); failed: electrical, only because its pending row found nothing to hold (removed: the 10% margin closed it; 22 pins at 330.5 ps in `slice_route_r9`), and clocks, 5 clock pins at 60.746 ps against 60 | `signoff run signoff/rfe_slice.toml -j 4 --record` (`runs/slice_route_r9.rst`, section on run r10) |
-| Full `signoff` run, top (database after repair) | SIGNOFF PASS | last full run in `top-route-3`; this session's run of gatesim alone passes 22 of 22; no routed database | `runs/top-route-3.rst`, `runs/top-route-4.rst` |
-| Top DRC, LVS, IR drop, flat timing | sign-off limits | not run: the top is not routed | |
+| Slice detailed routing | no violation | the router ends with none (20 min on 12 threads; again in the ECO stage, 21 min); sign-off's routing, DRC (63 of 315 windows) and LVS checks pass on the final database | `slice_route_r12` |
+| Top global routing | no overflow | 483 tracks after 10 extra iterations (1,096 in `top-route-10`; 61,143 with the channel between the slice rows open to logic); setup on the global routes -476.1 ps, a completion lane 570 um along the south strip | `top-route-12` (`runs/top-route-12.rst`) |
+| Top detailed routing | no violation | one pass, 30,161 violations (27 min on 12 threads, 29.2 GB); the second pass was killed out of memory beside a slice sign-off run; the first pass went on to fill and GDS | `top-route-12` |
+| Full `signoff` run, slice (final database) | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | `signoff run signoff/rfe_slice.toml -j 5 --record`, `slice_route_r12` (`runs/slice_route_r11.rst`) |
+| Full `signoff` run, top (first layout) | SIGNOFF PASS | not passed: open slack, electrical, clocks, sdc, constrained, IR, LVS, routing, DRC (see the pending list); macros fails (trial slice LEF); bench, gatesim 22 of 22, equivalence, rtl, coverage, mutants and the rest pass | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-12` |
+| Top flat timing | setup and hold across the slice boundary | setup -448.9 ps (top to slice), hold -32.1 ps (slice to top), on the first layout; 0 loaded drivers without parasitics | `make flat-timing`, `top-route-12` |
 
 Closed: the specification, interface and review table; the reference model
 and the Murphi models; the whole RTL of both levels, frozen; both
@@ -93,33 +103,39 @@ testbenches with their runs passing, coverage above 90% and their mutation
 checks met; constraints of both levels in both modes, passing `signoff
 --early`; synthesis and placement of both levels within the placement
 timing target; scan stitching of both levels, with the chains of both
-levels simulated; gate-level simulation of both levels; the slice's
-detailed routing with no router violation, and on its final database every
-sign-off check but clocks: slack in both modes, electrical, routing, DRC,
-LVS, power, IR drop, parasitics, corners, structure, crossings,
-equivalence, rtl and the constraint checks (run slice_route_r10).
+levels simulated; gate-level simulation of both levels; the slice, signed
+off (SIGNOFF PASS on the final database of run slice_route_r12, every check
+in both modes); the top's placement, tree and repair on estimates (run
+top-route-12); a first top layout with fill, GDS and extraction, a full
+sign-off run of it in both modes, and flat timing across the hierarchy.
 
-Open: the slice's clock check (5 clock pins of one leaf at 60.746 ps against
-60, left by the ECO stage's new route, which does not repair clock nets; the
-fix is not written). The top: its global routing still overflows by 1,096
-tracks over slice 3's east edge and reads -329.8 ps on its global routes
-(run top-route-10); the new floorplan and placement of run top-route-11 are
-not yet routed; then detailed routing to its end, the ECO stage with timing
-repair, fill, GDS, extraction and every layout and timing check, and flat
-timing across the hierarchy (its script has never run). Detailed routing
-stopped at DRT-0155 on a global-route guide on M8 in its first try; its
-stage now puts such guides on M7. The slice
-views come from the functional constraints, so the top's shift mode cannot
-time the chain links between slices through them. The 900 MHz ECO has not
-started. The slice and the top's own logic are about twice the plan's
-estimates, mostly because the review's fixes put a 256-entry context tag
-array and deeper queues into flip-flops; the specification corrects the
+Open: the whole top sign-off. Its layout is detailed routing's first pass
+only (30,161 router violations; the second pass was killed out of memory
+beside a slice sign-off run), taken on without the ECO stage, so the
+routing, LVS and DRC checks find the unfinished route's shorts, and the
+routing check's rules item did not run (its tool was killed out of memory
+while a local CI run shared the machine). Setup misses by 399.0 ps on the
+completion lanes, which run 570 um from their row register in the east
+strip to the south slices with no pin register at the slice; hold by 79.6
+ps. One tie cell drives 322 loads across the die (22 ns slew). The IR drop
+reads 19.6% along the north slices' edge, where the pin registers are
+packed; not read further. The top was built against trial slice views
+(slice run r11 after its tree), whose LEF differs from the final one. The
+scan ports have no timing entry in the locked limits, and the constraint
+checks read the scan outputs as unconstrained, which was not read further.
+The slice views come from the functional constraints, so the top's shift
+mode cannot time the chain links between slices through them. The 900 MHz
+ECO has not started. The slice and the top's own logic are about twice the
+plan's estimates, mostly because the review's fixes put a 256-entry context
+tag array and deeper queues into flip-flops; the specification corrects the
 planned sizes. The locked throughput limit (`bench_descriptors_per_cycle` at
 least 1.99) is looser than the specification's 1.995, which the testbench
 applies. Flow stamps chain on the previous stage's input hash, not its
 output: a change of a configuration file re-runs every stage after it, and
 a make target that names a stage's database (such as `measure` with
-`MEASURE_ODB`) rebuilds that stage first when its inputs changed.
+`MEASURE_ODB`) rebuilds that stage first when its inputs changed. Detailed
+routing cannot resume from a pass's database; a routed database taken from
+one is copied into place by hand (`runs/top-route-12.rst`).
 
 ## Using the repository
 
@@ -143,6 +159,7 @@ a make target that names a stage's database (such as `measure` with
 | `make signoff` | Both levels to GDS, the project's own checks, then the full `signoff` run of each level |
 | `signoff run signoff/rfe_slice.toml -D odb=PATH -D gds=PATH` | The sign-off run on another database and GDS than the final ones (the top also takes `-D slice_views=DIR -D slice_gds=PATH`); what needs routed wires or a GDS cannot run on an earlier stage |
 | `make -C flow/slice route DROUTE_END_ITER=N` | Stops the slice's detailed routing after pass N (0 is the first), violations left in; every pass also writes `build/rfe_slice/droute_snapshots/drt_iterN.odb` (the top's stage does the same) |
+| `make -C flow/top final DROUTE_END_ITER=N TOP_ECO=skip` | The top to GDS with its detailed routing ended after pass N and the ECO stage passing the routed database on unchanged, for a first layout; the settings are kept in the build folder so that a change of them redoes the routing stages |
 | `make -C flow/top slice-abstract SLICE_DB=PATH SLICE_CLOCK_BUILT=1 OWN_SLICE_VIEWS=DIR` | Trial slice views from a slice database after its tree, with its clock latency, for the top before the slice's own views exist |
 | `scripts/top/groute_probe.tcl`, `scripts/congestion_bins.py` | One-iteration global-route probe of a top database and the overflow binned in tiles |
 
