@@ -94,7 +94,7 @@ decided something have a record in `runs/`.
 | Top global routing | no overflow | 483 tracks after 10 extra iterations (1,096 in `top-route-10`; 61,143 with the channel between the slice rows open to logic); setup on the global routes -476.1 ps, a completion lane 570 um along the south strip | `top-route-12` (`runs/top-route-12.rst`) |
 | Top detailed routing | no violation | one pass, 30,161 violations (27 min on 12 threads, 29.2 GB); the second pass was killed out of memory beside a slice sign-off run; the first pass went on to fill and GDS | `top-route-12` |
 | Full `signoff` run, slice (final database) | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | `signoff run signoff/rfe_slice.toml -j 5 --record`, `slice_route_r12` (`runs/slice_route_r11.rst`) |
-| Full `signoff` run, top (first layout) | SIGNOFF PASS | not passed: open slack, electrical, clocks, sdc, constrained, IR, LVS, routing, DRC (see the pending list); macros fails (trial slice LEF); bench, gatesim 22 of 22, equivalence, rtl, coverage, mutants and the rest pass | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-12` |
+| Full `signoff` run, top (first layout) | SIGNOFF PASS | SIGNOFF FAIL, 13 passed: open slack, electrical, clocks, sdc, constrained, IR, LVS, routing, DRC (see the pending list); macros fails (trial slice LEF); bench, gatesim 22 of 22, equivalence, rtl, coverage, mutants and the rest pass | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-12` |
 | Top flat timing | setup and hold across the slice boundary | setup -448.9 ps (top to slice), hold -32.1 ps (slice to top), on the first layout; 0 loaded drivers without parasitics | `make flat-timing`, `top-route-12` |
 
 Closed: the specification, interface and review table; the reference model
