@@ -88,3 +88,4 @@ top-route-12,rfe_top,repair after the tree (shift hold +10.32),-0.05,-0.05,8.69,
 top-route-12,rfe_top,global route (10 extra iterations; resistance-aware; no repair),-476.05,-217221.50,-36.76,483,,,,ec01377
 top-route-12,rfe_top,detailed route (pass 0 only: killed out of memory in pass 1; pass 0 snapshot taken on),,,,,30161,,,ec01377
 top-route-12,rfe_top,sign-off of the first layout (first routing pass; ECO stage skipped; 13 passed),-399.01,,-79.65,483,30161,12772,,ec01377
+top-route-13,rfe_top,detailed placement (a tie cell per tie load: 415 TIELO and 18 TIEHI),16.06,0.00,20.67,,,,,

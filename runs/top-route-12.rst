@@ -207,3 +207,19 @@ machine); a tie cell per load or per region; a pin register for the
 completion lanes at each slice, as dispatch and release have (an RTL
 change, whose reason is this run's setup miss); the IR drop along the north
 slices' edge; and the top built against the final slice views.
+
+Tie cells (run top-route-13, placement only)
+--------------------------------------------
+
+``flow/top/place.tcl`` now gives every tie load a tie cell of its own
+(``repair_tie_fanout -separation 1``) after global placement. Run
+top-route-13 (``make -C flow/top .../3_place.odb BUILD_DIR=build/rfe_top13``,
+same trial slice views) placed with it::
+
+    [INFO RSZ-0042] Inserted 415 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0042] Inserted 18 tie TIEHIx1_ASAP7_75t_L instances.
+    worst slack max 16.06
+    worst slack min 20.67
+
+Its placement timing is top-route-12's. It was not taken further in this
+session, so the electrical miss above stands until a run routes it.

@@ -332,6 +332,12 @@ source [file join [file dirname [info script]] pins.tcl]
 # congestion of the strips comes from their buses.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_placement -timing_driven -density 0.60 -init_density_penalty 0.5 -bin_grid_count 512 -overflow 0.05
+
+# Give every tie load a tie cell of its own beside it. Synthesis maps each constant to a single
+# cell: one TIELOx1 drove 322 loads across the die (the reserved port bits' buffers and the
+# slices' slice_id pins), 22.07 ns of slew at sign-off (run top-route-12).
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 write_db $::env(PNR_DIR)/3_1_global.odb
 
 # Free the packed flip-flops for repair and legalizing, which move them little

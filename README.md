@@ -117,7 +117,7 @@ routing check's rules item did not run (its tool was killed out of memory
 while a local CI run shared the machine). Setup misses by 399.0 ps on the
 completion lanes, which run 570 um from their row register in the east
 strip to the south slices with no pin register at the slice; hold by 79.6
-ps. One tie cell drives 322 loads across the die (22 ns slew). The IR drop
+ps. One tie cell drives 322 loads across the die (22 ns slew); placement now gives each tie load a cell of its own (run top-route-13, placed at the same +16.06 ps, not routed). The IR drop
 reads 19.6% along the north slices' edge, where the pin registers are
 packed; not read further. The top was built against trial slice views
 (slice run r11 after its tree), whose LEF differs from the final one. The
