@@ -1002,7 +1002,9 @@ release goes north on M7 over its own column and over the north slice above
 it, never in the channels between neighbours. That wire crosses 416 um of
 slices, whose M7 resistance and capacitance alone give about 290 ps of slew
 against the limit of 320 ps, so its repeater stands in the channel between
-the rows.
+the rows. Placement keeps logic out of that channel, whose few hundred
+horizontal tracks filled up when the placer put logic of both rows there;
+only the later repairs' buffers stand in it.
 
 Placement packs the flip-flops of two units into fixed boxes before global
 placement, because the placer otherwise spreads them along the strips, and a
