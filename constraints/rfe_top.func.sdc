@@ -23,6 +23,13 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Hold scan shift off: the functional mode never shifts, and the shift mode times it
 set_case_analysis 0 [get_ports scan_en]
 
+# Each slice drives scan_out from its last lockup latch through an AND with scan_en (the chain
+# stitching of flow/common/chains.tcl), so with scan_en low every slice's scan_out is low. The
+# slice's timing view, written with scan_en free so that the shift mode can time the links between
+# slices, cannot show that; holding the pins here keeps the half-cycle links from a slice's latch to
+# the next slice's scan_in out of this mode, as the slice's own functional timing has them.
+set_case_analysis 0 [get_pins {u_slice_*/scan_out[*]}]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -1186,13 +1186,18 @@ transparent while ``clk`` is low) and an AND with ``scan_en`` before its
 ``scan_out`` bit. The AND keeps ``scan_out`` low in functional mode, as the
 RTL has it, so the half-cycle path from the latch is timed in shift mode only.
 There the slice keeps 60% of the 10 ns period for ``scan_out`` and the top's
-link to the next chain has 4 ns.
+link to the next chain has 4 ns. The slice's timing views are written with
+``scan_en`` free, so that they carry the arc from the lockup latch to
+``scan_out`` (at the falling edge of ``clk``) and the top can time the links
+between slices; each mode of the top holds ``scan_en`` itself.
 
 The top has 17 chains. Top chain j (0 to 7) starts with a strip of the south
 strip's own ``clk`` flip-flops and then runs through chain j of
 ``u_slice_0`` to ``u_slice_3``, west to east. Chain 8 + j does the same with
 the north strip and ``u_slice_4`` to ``u_slice_7``. These chains end on the
-last slice's lockup latch. Chain 16 holds the 313 ``pclk`` flip-flops, never
+last slice's lockup latch and an AND with ``scan_en`` at the port, as the
+slice's chains do, so that ``scan_out`` is low and untimed in functional
+mode. Chain 16 holds the 313 ``pclk`` flip-flops, never
 ends on a synchronizer's first stage, and ends in a lockup latch of its own.
 The two reset synchronizers are not scanned.
 

@@ -21,18 +21,29 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_db $build/final/rfe_slice.odb
 read_spef $build/final/rfe_slice.spef
 
-# Read the constraints without set_driving_cell, which write_timing_model would count into every arc
+# Read the constraints without set_driving_cell, which write_timing_model would count into every arc,
+# and with scan_en free. The functional constraints hold scan_en low, which leaves scan_out constant
+# behind its AND gate, so the view had no arc to scan_out: the top's chains, which end on a slice's
+# scan_out, were then untimed in both modes (64 unconstrained endpoints at the top's sign-off of
+# run top-route-12). With scan_en free, the view has the arc from the lockup latch, and each mode
+# of the top holds scan_en itself.
 file mkdir $views
 set source_sdc [open $::env(PROJECT_ROOT)/constraints/rfe_slice.func.sdc]
 set model_sdc $views/rfe_slice_${corner}_model.sdc
 set stripped [open $model_sdc w]
+set scan_en_held 0
 while {[gets $source_sdc line] >= 0} {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} {
+        incr scan_en_held
+    } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
         puts $stripped $line
     }
 }
 close $source_sdc
 close $stripped
+if {$scan_en_held != 1} {
+    error "the slice's functional constraints hold scan_en in $scan_en_held lines, not one"
+}
 set ::clock_tree_built 1
 read_sdc $model_sdc
 

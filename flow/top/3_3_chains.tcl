@@ -32,9 +32,40 @@ proc through_slice {block previous slice chain} {
     return [output_net $block $slice "scan_out\[$chain\]"]
 }
 
+# Drive a scan_out port from the chain's last net through an AND with scan_en, placed at the port,
+# as the slice does behind its lockup latch. The port then stays low in the functional mode, as the
+# RTL has it, and the top's functional timing does not see the chain. Wired straight from the last
+# slice's scan_out, the port read as unconstrained in the functional mode once the slice's view has
+# its arc to scan_out.
+proc gate_scan_out {block net out_port} {
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set scan_en [$block findNet scan_en]
+    if {$scan_en eq "NULL"} {
+        error "no net scan_en"
+    }
+    set bterm [$block findBTerm $out_port]
+    if {[$bterm getNet] ne "NULL"} {
+        $bterm disconnect
+    }
+    set name [regsub -all {[\[\]]} $out_port _]
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$name"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_en
+    set out_net [odb::dbNet_create $block "scan_out_gate_${name}_out"]
+    $bterm connect $out_net
+    [$gate findITerm Y] connect $out_net
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 # Chains 0 to 7 run through the south row, 8 to 15 through the north row
 # Each starts with a strip of the row's own flops, west to east, then passes chain j of each slice
-# in the row from west to east. It ends on the last slice's lockup latch, so it needs no latch of its own.
+# in the row from west to east. It ends on the last slice's lockup latch, so it needs no latch of its own,
+# and on a gate at the port.
 foreach {first_chain row_flops slices} [list 0 $south_flops {u_slice_0 u_slice_1 u_slice_2 u_slice_3} \
                                               8 $north_flops {u_slice_4 u_slice_5 u_slice_6 u_slice_7}] {
     set strips [split_into_strips $row_flops 8]
@@ -51,11 +82,7 @@ foreach {first_chain row_flops slices} [list 0 $south_flops {u_slice_0 u_slice_1
         foreach slice_name $slices {
             set previous [through_slice $block $previous [$block findInst $slice_name] $j]
         }
-        set bterm [$block findBTerm "scan_out\[$chain\]"]
-        if {[$bterm getNet] ne "NULL"} {
-            $bterm disconnect
-        }
-        $bterm connect $previous
+        gate_scan_out $block $previous "scan_out\[$chain\]"
         puts "Chain $chain: [llength $flops] top flops and 4 slice chains"
     }
 }

@@ -25,8 +25,12 @@ add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Drop the M7 straps onto the slices' M6 supply pins
-define_pdn_grid -name slice -macro -cells rfe_slice -voltage_domains CORE -halo {1 1 1 1}
+# Drop the M7 straps onto the slices' M6 supply pins. The halo, inside which the top's grid makes
+# no vias, is 0.1 um: the first rails of the rows along a slice's edge stand 0.27 and 0.54 um
+# from it. With a halo of 1 um those rails had no via up to M7 over the slice's whole width,
+# and the pin registers packed there read a static drop of 19.6% (137 mV) at sign-off, against
+# about 1% elsewhere (run top-route-12).
+define_pdn_grid -name slice -macro -cells rfe_slice -voltage_domains CORE -halo {0.1 0.1 0.1 0.1}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -268,23 +268,7 @@ for {set r 0} {$r < 2} {incr r} {
     }
 }
 
-# Keep the counters, their read, the readiness gather and the APB side at the south end of
-# the west strip, beside the APB pins, where the counter read's select and result stay short
-lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.counter_*
-    u_apb_regs.low_carry* u_apb_regs.middle_carry* u_apb_regs.event_sum* u_apb_regs.count_*
-    u_apb_regs.response* u_apb_regs.core_state* u_apb_regs.ack* u_apb_regs.row_ready*
-    u_apb_regs.slices_done* u_apb_regs.u_req_* u_apb_regs.u_ack_sync* u_apb_regs.apb_*
-    u_apb_regs.sa_result* u_apb_regs.req_* u_apb_regs.pready_q*}]
-
-# Keep logic out of the rows in the channel between the two slice rows while placing: they are
-# there for the repeaters that repair puts on the wires crossing both rows. Open to the placer,
-# the channel filled with logic of both rows at its west end, and global routing overflowed by
-# 61,143 tracks, 51,935 of them on M6, most at x 25 to 125 um around the channel (run
-# top-route-12, first placement; 1,096 in top-route-10 without rows there). A placement blockage
-# over it was not enough: the global placer left cells in it, and legalizing failed on 223 of
-# them (DPL-0036, second placement). The channel's rows are taken out while the logic is placed
-# and legalized, as in the floorplan of run top-route-10, and put back before the later stages'
-# repairs; their tap cells stay where they are.
+# The slice rows' outline: the channel between the rows and the rows' west and east ends
 set south_top {}
 set north_foot {}
 set slices_west {}
@@ -305,6 +289,66 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$south_top eq {} || $north_foot eq {} || $north_foot <= $south_top} {
     error "place: no channel between the slice rows"
 }
+
+# Put each row bus's repeater register (the distributor's and the completion return's row_data
+# of that row) where the wire from the steer register and the wire on to the row's farthest
+# slice are about equally long, so that each hop has a cycle for about half the way. Left to the
+# placer, the completion's row register stood beside its steer register in the east strip, and
+# its wire ran down the routing column and about 570 um west along the south strip to slice 0's
+# pins in one cycle: -476 ps at global routing and -399.0 ps at sign-off, the worst path of the
+# top (run top-route-12); the distributor's stood in the west strip, and its wire to slices 3
+# and 7 missed setup on 337 endpoints. The steer registers stay beside their ports: the
+# distributor's in the west strip, the completion return's in the east strip, both at the
+# height of the channel between the slice rows.
+set channel_y [ord::dbu_to_microns [expr {($south_top + $north_foot) / 2}]]
+foreach {unit width prefix far_column source_x} [list \
+        distributor 144 ing 3 [expr {[ord::dbu_to_microns $slices_west] / 2.0}] \
+        completion_return 48 cpl 0 [expr {([ord::dbu_to_microns $slices_east] + [ord::dbu_to_microns [$core xMax]]) / 2.0}]] {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp "^u_${unit}\\.row_data\\\[(\\d+)\\\]" $name -> bit]} {
+            dict lappend members [expr {$bit / (2 * $width)}] [list $name $inst]
+        }
+    }
+    for {set r 0} {$r < 2} {incr r} {
+        if {![dict exists $members $r] || [llength [dict get $members $r]] != 2 * $width} {
+            error "place: row $r of u_${unit}.row_data has not [expr {2 * $width}] flip-flops"
+        }
+        set far u_slice_[expr {4 * $r + $far_column}]
+        lassign [pin_edge_rows $far] edge south
+        set far_x [pin_span_center $far $prefix]
+        set reach [expr {abs($channel_y - $edge)}]
+        # |source_x - x| + reach = |x - far_x|, with x between the two
+        if {$far_x > $source_x} {
+            set center [expr {($source_x + $far_x - $reach) / 2.0}]
+        } else {
+            set center [expr {($source_x + $far_x + $reach) / 2.0}]
+        }
+        set rows [expr {$width > 64 ? 16 : 8}]
+        puts [format "Row %d register of u_%s at x %.1f um (steer at x %.1f, farthest pins at x %.1f, %.1f um from the channel)" \
+            $r $unit $center $source_x $far_x $reach]
+        lappend packed {*}[pack_members $center $edge [expr {$south ? -$rows : $rows}] [dict get $members $r] 2.0]
+    }
+}
+
+# Keep the counters, their read, the readiness gather and the APB side at the south end of
+# the west strip, beside the APB pins, where the counter read's select and result stay short
+lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.counter_*
+    u_apb_regs.low_carry* u_apb_regs.middle_carry* u_apb_regs.event_sum* u_apb_regs.count_*
+    u_apb_regs.response* u_apb_regs.core_state* u_apb_regs.ack* u_apb_regs.row_ready*
+    u_apb_regs.slices_done* u_apb_regs.u_req_* u_apb_regs.u_ack_sync* u_apb_regs.apb_*
+    u_apb_regs.sa_result* u_apb_regs.req_* u_apb_regs.pready_q*}]
+
+# Keep logic out of the rows in the channel between the two slice rows while placing: they are
+# there for the repeaters that repair puts on the wires crossing both rows. Open to the placer,
+# the channel filled with logic of both rows at its west end, and global routing overflowed by
+# 61,143 tracks, 51,935 of them on M6, most at x 25 to 125 um around the channel (run
+# top-route-12, first placement; 1,096 in top-route-10 without rows there). A placement blockage
+# over it was not enough: the global placer left cells in it, and legalizing failed on 223 of
+# them (DPL-0036, second placement). The channel's rows are taken out while the logic is placed
+# and legalized, as in the floorplan of run top-route-10, and put back before the later stages'
+# repairs; their tap cells stay where they are.
 set channel_rows {}
 foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
