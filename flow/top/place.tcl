@@ -332,6 +332,30 @@ foreach {unit width prefix far_column source_x} [list \
     }
 }
 
+# Put each slice's status and SA-command capture registers (the APB side's slice_ready, event_in,
+# sa_ack_in and sa_rdata_in of that slice) in rows right in front of its sts and sa pins, so that
+# the wire from the slice takes a cycle of its own, as the row gathers after them do. Left to the
+# placer, slice 7's event_in stood by the counters in the south-west corner, about 1,000 um from
+# its pins: -104.45 ps after placement and -64.18 ps after repair (run top-route-14, first
+# placement); slice 7's sa_rdata_in held the worst hold miss of run top-route-12's sign-off.
+set capture_widths {slice_ready 1 event_in 11 sa_ack_in 1 sa_rdata_in 64}
+set capture_members {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_apb_regs\.(slice_ready|event_in|sa_ack_in|sa_rdata_in)\[(\d+)\]} $name -> kind bit]} {
+        dict lappend capture_members [expr {$bit / [dict get $capture_widths $kind]}] [list $name $inst]
+    }
+}
+set capture_count [tcl::mathop::+ {*}[dict values $capture_widths]]
+for {set s 0} {$s < 8} {incr s} {
+    if {![dict exists $capture_members $s] || [llength [dict get $capture_members $s]] != $capture_count} {
+        error "place: slice $s has not $capture_count capture registers in u_apb_regs"
+    }
+    lassign [pin_edge_rows u_slice_$s] edge south
+    set center [pin_span_center u_slice_$s {sts sa_}]
+    lappend packed {*}[pack_members $center $edge [expr {$south ? -4 : 4}] [dict get $capture_members $s] 2.0]
+}
+
 # Keep the counters, their read, the readiness gather and the APB side at the south end of
 # the west strip, beside the APB pins, where the counter read's select and result stay short
 lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.counter_*
