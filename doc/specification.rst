@@ -1019,7 +1019,14 @@ right in front of its dispatch and release pins, so that the wire from the
 slice is a few microns and the long wire to the merge has a cycle of its own.
 Left free, they followed the merges: a south slice's release pin registers
 stood in the north strip, and slice 0's dispatch pin registers in the
-routing column.
+routing column. The register block's capture registers of each slice
+(``slice_ready``, ``event_in``, ``sa_ack_in``, ``sa_rdata_in``) are packed
+the same way in front of its status and SA pins. The repeater register of
+each row bus, the distributor's and the completion return's ``row_data``,
+is packed in front of the row where the wire from its steer register and
+the wire on to the row's farthest slice are equally long (about x 195 um for
+the distributor and x 522 um for the completion return), so that each hop
+has a cycle for about half the way.
 
 Registers beside the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

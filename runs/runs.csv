@@ -89,3 +89,7 @@ top-route-12,rfe_top,global route (10 extra iterations; resistance-aware; no rep
 top-route-12,rfe_top,detailed route (pass 0 only: killed out of memory in pass 1; pass 0 snapshot taken on),,,,,30161,,,ec01377
 top-route-12,rfe_top,sign-off of the first layout (first routing pass; ECO stage skipped; 13 passed),-399.01,,-79.65,483,30161,12772,,ec01377
 top-route-13,rfe_top,detailed placement (a tie cell per tie load: 415 TIELO and 18 TIEHI),16.06,0.00,20.67,,,,,
+top-route-14,rfe_top,placement (final slice views; row-bus and capture registers packed),18.56,0.00,21.88,,,,,c9a0e80
+top-route-14,rfe_top,repair after the tree (shift hold +10.01),-5.03,-32.83,6.70,,,,,c9a0e80
+top-route-14,rfe_top,global route (10 extra iterations; no repair),-396.52,-193151.67,-66.33,1672,,,,c9a0e80
+top-route-14,rfe_top,detailed route (passes 0 to 14 of 20; pass 14 snapshot taken on; ECO stage skipped),,,,,668,,,c9a0e80

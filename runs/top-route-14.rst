@@ -132,3 +132,122 @@ slice 7 were still reached through one point. The trial was not taken
 further and is not in the scripts. A reset copy for each slice row in the RTL,
 as the slices' own resets have, is the fix that this points to; it is not
 made.
+
+Detailed routing
+----------------
+
+Detailed routing ran alone on the machine on 12 threads, with
+``DROUTE_END_ITER=20``. For its first 12 minutes a second detailed route of
+the same database ran beside it: an earlier ``make`` had been stopped, but
+its OpenROAD process (``openroad.bin``, which the stop's pattern did not
+match) had not. It was found when memory ran short, and killed; the first
+pass's time below is inflated by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min:s)
+   * - 0
+     - 32,176
+     - 28:31
+   * - 1
+     - 5,907
+     - 31:07
+   * - 2
+     - 4,259
+     - 9:04
+   * - 3
+     - 1,258
+     - 5:30
+   * - 4 to 9
+     - 987, 938, 905, 895, 868, 834
+     - 1:24 to 2:15 each
+   * - 10 to 14
+     - 776, 745, 722, 701, 668
+     - 1:53 to 5:29 each (peak 31.8 GB)
+
+With about 20 violations gone in each pass of five minutes, the route was
+stopped after pass 14 and that pass's snapshot (``drt_iter14.odb``, 668
+violations) was copied into place as ``5_2_droute.odb``. The stage's stamp was
+brought up to ``DROUTE_END_ITER=20 TOP_ECO=skip`` and the database touched, so
+that ``make -C flow/top final NUM_CORES=12 DROUTE_END_ITER=20 TOP_ECO=skip``
+went on from it without routing again: the ECO stage passed it on unchanged
+(it was skipped for time), then fill, GDS and extraction.
+
+The router's report after pass 10 (776 violations: 646 shorts, 60 end-of-line
+keep-outs, 39 cut spacings, 29 metal spacings) puts 751 of them at x 600 to
+650 um, y 50 to 200 um, the tiles where global routing overflowed. 442
+of the shorts are with ``u_slice_3`` itself, at x 649.76 to 650.24 um, just
+inside its east edge (650.78 um): nets from the south strip (x 572 to 651 um,
+y 59 um) to repeaters at x 656 to 658 um in the routing column. The routing
+column (x 650.78 to 670.78 um, from the slice row's foot to its top) holds
+1,737 cells in this run's routed database (a probe of ``5_2_droute.odb``,
+tap and fill cells aside): the placer and the repairs fill the column that
+the plan keeps for the south row's lanes, and their pins and repeaters take
+the tracks that the lanes turn on. Keeping logic out of the column while
+placing, as the channel between the slice rows is kept, is the fix that
+this points to; it is not made in this run.
+
+Sign-off
+--------
+
+``signoff run signoff/rfe_top.toml -j 8 --record`` on the final database of
+this run (slice views and GDS of slice run slice_route_r12), started at
+01:11, beside ``make flat-timing``, ``make clock-top`` and the layout picture
+(2 threads each). Per check, as far as the run had gone when this record was
+written:
+
+- Pass: lock, design, size, bench, structure, coverage, placement, equiv,
+  gatesim (22 of 22), mutants, parasitics, corners, grid, rtl, power,
+  exceptions. The mutants check notes that its proof of the survivors'
+  equivalence did not run (its Yosys was killed, exit -9, while memory was
+  short); the check itself passes.
+- **macros** and **constrained** now pass on what they check; they fail
+  only because their pending rows (trial slice LEF; 64 unconstrained
+  ``scan_out`` endpoints) no longer match anything, and those rows are
+  removed.
+- **crossings** failed on the ``static`` entry for ``u_slice_*.scan_out``,
+  which matched nothing once the functional constraints hold those pins
+  low. The entry is removed from ``signoff/rfe_top.toml``; ``signoff run
+  signoff/rfe_top.toml --only crossings --out build/signoff/rfe_top.crossings``
+  then passes (7 of 7).
+- **slack**: setup -409.07 ps at the slow corner on 2,838 of 33,003 endpoints,
+  worst ``u_apb_regs.sa_rdata_in[464]`` to ``u_apb_regs.row_rdata[80]``: the
+  capture register now stands at slice 7's pins, and the row gather after it
+  is a cycle across the die; -99.3 ps at the typical corner. Hold -72.1 ps on
+  ``u_slice_0/sa_rdata[46]`` to ``sa_rdata_in[46]`` (77 endpoints), in both
+  modes. Shift-mode setup, which now times the links between slices through
+  the views' ``scan_out`` arcs, passes. The ECO stage, which repairs on the
+  routed wires, did not run.
+- **electrical**: 2,826 pins over the 0.32 ns slew limit at the slow corner;
+  the worst eight are the new AND gates at ``scan_out[8]`` to ``[15]`` (up to
+  3.41 ns), whose input is the wire from a north slice to the south edge. The
+  chain stage's ``repair_design`` runs with the functional constraints, in
+  which the slices' ``scan_out`` is held low, so it left those wires
+  unbuffered. The rest are routed repeater wires (up to 1.02 ns).
+- **clocks**: clock-pin slew 72.403 ps on 14 of 14,591 pins at the typical
+  corner; port-register skew 61.9 ps against 57.45 on 1 of 1,556 at the slow
+  corner.
+- **sdc**: only the scan inputs, for which the locked limits have no port
+  entry.
+- **lvs**: one short (VDD, VSS, ``net36595``, ``net40506``), against 1,200 in
+  run top-route-12; both nets run from the south strip into the routing
+  column.
+- **ir**: 5.27% on VDD and 5.15% on VSS, against 19.6% and 19.7%; the worst
+  points are now inside ``u_slice_2`` and ``u_slice_3`` (36.9 and 36.0 mV),
+  not on the rails along the slices' edges.
+
+Own scripts on the same layout: ``make flat-timing``: setup -409.1 ps (TNS
+-222,679.6 ps; top to slice -311.7, slice to top -102.1), hold -47.0 ps (top
+to slice +8.6, slice to top -47.0), 0 loaded drivers without parasitics.
+``make clock-top``: skew 126.4 ps, insertion 778.3 to 904.7 ps (224.3 ps and
+806.9 to 1,031.2 ps in run top-route-12), 148.1 ps with the slices'
+registers. ``make scan-sim-top`` on this run's chains: PASS, 17 chains of
+7,212 to 7,344 and 313 flip-flops, 116,778 in all (2,726 s).
+
+What the next run takes from this one: keep logic out of the routing column
+while placing; a reset copy of the APB side per slice row (RTL), and the row
+gathers of the capture registers placed per row; the chain stage's repair
+with the shift constraints too; the ECO stage, run to its end.

@@ -69,12 +69,6 @@ from = ["u_apb_regs.sa_write_reg", "u_apb_regs.sa_data", "u_apb_regs.sa_number",
         "u_apb_regs.credit_reg", "u_apb_regs.count_index", "u_apb_regs.age_reg", "u_apb_regs.response"]
 reason = "held data of the APB handshake: the settings, SA command and counter index written on pclk are taken on clk when the synchronized request arrives, and the response on pclk when the synchronized acknowledge arrives; the sender holds them until the handshake completes"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice_*.scan_out"]
-to = ["scan_out", "u_slice_*.scan_in"]
-reason = "scan links out of the slices, to the next slice on the chain or to a chain end: in the functional mode scan_en is 0 and each slice drives scan_out low through the AND with scan_en; the shift mode times the chains"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

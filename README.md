@@ -10,13 +10,14 @@ Eight identical hardened slices (`rfe_slice`, six SRAMs each) sit under the
 top level `rfe_top`. The design is built in ASAP7 at 870 MHz (1.149 ns) and is
 to reach 900 MHz (1.111 ns) by timing ECO.
 
-<img src="doc/images/rfe_top_routed.png" alt="rfe_top after its first detailed routing pass: two rows of four slices, the strips around them full of wires, the keep-out at the south-east corner" width="480">
+<img src="doc/images/rfe_top_routed.png" alt="rfe_top after 15 passes of detailed routing: two rows of four slices, the strips around them full of wires, the routing column east of slice 3 dense, the keep-out at the south-east corner" width="480">
 
-*The top's first layout (run `top-route-12`, commit ec01377): two rows of
-four slices with the north row mirrored, the west, south and north strips,
-the routing column and east strip, and the keep-out at the south-east
-corner. It is detailed routing's first pass only, with its 30,161 router
-violations left in. The top after its tree and repair of an earlier run is
+*The top's layout of run `top-route-14` (commit c9a0e80): two rows of four
+slices with the north row mirrored, the west, south and north strips, the
+routing column and east strip, and the keep-out at the south-east corner.
+Detailed routing was stopped after 15 passes with 668 router violations
+left, nearly all where the routing column meets slice 3's east edge; the
+ECO stage was skipped. The top after its tree and repair of an earlier run is
 `doc/images/rfe_top_repaired.png` (`top-route-9`), the slice after global
 routing `doc/images/rfe_slice_groute.png` (`slice_route_r3`); the placed
 pictures of both levels are `doc/images/rfe_top_placed.png` and
@@ -41,27 +42,34 @@ RTL is frozen at commit 01cbaf0 (see the specification, RTL freeze), with
 one change after it, 2d1740b, whose reason was a failing test (the slice's
 credit assertions, which the top's gate-level runs tripped before reset).
 
-**The top has its first layout and its first full sign-off run, and is far
-from signed off.** Run top-route-12 gave the channel between the slice rows
-clock regions of its own and kept it free of logic while placing (global
-routing then overflowed by 483 tracks, against 1,096 in top-route-10 and
-61,143 with the channel open to logic); it reached setup -0.05 ps and hold
-+8.69 ps after its tree and repair on estimates. Its detailed routing ran one
-pass (30,161 violations) before its second pass was killed out of memory,
-and that pass went on to fill and GDS with the ECO stage skipped. The full
-sign-off run of that layout (both modes, final slice views) passes bench,
-gatesim, equivalence, rtl, coverage, mutants, crossings, structure,
-placement, power, grid, parasitics, corners and exceptions, and leaves open
-slack (setup -399.0 ps on a completion lane into slice 0, hold -79.6 ps),
-electrical (one tie cell driving 322 loads), clocks, IR drop (19.6% along
-the north slices' edge), LVS and routing (shorts of the unfinished route),
-DRC, the scan ports' constraints and the slice LEF, which differs from the
-trial LEF the layout was made with. Flat timing across the hierarchy ran
-for the first time: setup -448.9 ps, hold -32.1 ps. Every miss stands in
-`signoff/pending` with its figure and cause, and `runs/top-route-12.rst` has
-the run.
+**The top is routed against the final slice views, and is not signed
+off.** Run top-route-14 (`runs/top-route-14.rst`) took four causes from run
+top-route-12's sign-off: each row bus's repeater register now stands
+halfway to the row's farthest slice, the grid has vias on the first rails
+along the slices' edges (IR drop 19.6% there before), the slice views are
+written with `scan_en` free so that they carry the arc to `scan_out` (and
+the top's chains end on an AND with `scan_en`), and each tie load has its
+own tie cell; each slice's status and SA capture registers are packed at
+its pins. Detailed routing ran 15 passes (668 violations left, at slice 3's
+east edge, where 1,737 cells fill the routing column); the ECO stage was
+skipped for time. Its full sign-off run had, when this was written,
+passed bench, gatesim, equivalence, rtl, coverage, mutants, structure,
+placement, power, grid, parasitics, corners, exceptions and crossings (on
+its rerun), with macros and constrained clean; it leaves open slack (setup
+-409.1 ps on the register block's row gather, hold -72.1 ps), electrical,
+clocks, IR drop (5.27%, now inside the slices), LVS (one short), routing,
+DRC and the scan inputs' constraints. Flat timing: setup -409.1 ps, hold
+-47.0 ps.
 
-Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
+The top's first layout, run top-route-12 (`runs/top-route-12.rst`), gave
+the channel between the slice rows clock regions of its own and kept it
+free of logic while placing; it was routed one pass only, on trial slice
+views, and its sign-off (setup -399.0 ps, IR 19.6%, 1,200 LVS shorts) gave
+the causes that run top-route-14 took up. Every miss of run top-route-14
+stands in `signoff/pending` with its figure and cause.
+
+Top figures of run top-route-14 come from commit c9a0e80 (its flow) with
+the sign-off configuration of the commit that records it. Function figures come from commit 563375b (the RTL of commit 01cbaf0; the
 benches were rerun on 2d1740b and pass; the top's mutants on e476c51), flow figures from the run named in
 each row, at the commit that `runs/runs.csv` gives for it; the runs that
 decided something have a record in `runs/`.
@@ -76,9 +84,9 @@ decided something have a record in `runs/`.
 | Slice timing, routed and extracted (sign-off) | setup and hold at every corner, both modes | passes: setup +6.86 ps (slow), hold +3.72 ps (fast), 54,148 endpoints, after the ECO stage (before it: setup -12.0 ps, hold -7.1 ps on the stage's own extraction) | `slice_route_r12` |
 | Slice clock tree | sign-off limits | passes (slew, skew and port registers, both modes); own script on the final database: skew 66.5 ps, insertion 291.1 to 357.6 ps, port registers 304.3 to 343.9 ps; `slice_route_r10` had 5 clock pins at 60.746 ps, fixed by the ECO stage's leaf step | `slice_route_r12`, `make clock-slice` |
 | Slice power and IR drop | IR drop at most 1% | 39.94 mW on the workload (memories 30.0 mW); static drop passes | `slice_route_r12` (sign-off) |
-| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +16.06 ps, ideal clock, trial slice views from slice run r11 after its tree | `top-route-12` |
-| Top clock tree | sign-off limits | fails on the first layout: clock-pin slew 63.253 ps on 10 of 14,591 pins, port-register skew 73.6 ps against 57.45; own script: skew 224.3 ps, insertion 806.9 to 1,031.2 ps, slices' port registers 0.3 to 50.2 ps before the top's; branches balanced to 953.4 ps | `top-route-12`, `make clock-top` |
-| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -0.05 ps (TNS -0.05 ps), hold +8.69 ps; shift-mode hold +10.32 ps | `top-route-12` |
+| Top timing, 870 MHz, placed | slow corner, within 57 ps at placement | +18.56 ps, ideal clock, final slice views of slice run slice_route_r12 | `top-route-14` |
+| Top clock tree | sign-off limits | fails: clock-pin slew 72.403 ps on 14 of 14,591 pins at the typical corner, port-register skew 61.9 ps against 57.45 on 1 of 1,556 (ECO stage skipped); own script: skew 126.4 ps, insertion 778.3 to 904.7 ps, 148.1 ps with the slices' registers | `top-route-14`, `make clock-top` |
+| Top timing after the tree and repair | slow corner setup, fast corner hold, estimated parasitics | setup -5.03 ps (TNS -32.83 ps), hold +6.70 ps; shift-mode hold +10.01 ps | `top-route-14` |
 | 900 MHz by ECO | signed off at 1.111 ns | not started | |
 | SLVT share | at most 25% per level | slice 12.1% after the ECO stage; top 14.1% synthesized | `slice_route_r12`, `top-synth-7` |
 | Slice outline | 1:1.4, 53% utilization, M1 to M6 | die 145.152 x 203.040 um (29,472 um2), core 28,724 um2; utilization 58.7% after the ECO stage (64,732 cells; about 96% with fill) | `slice_route_r12` (`scripts/slice/measure.tcl` on the stage's database, sign-off) |
@@ -88,14 +96,14 @@ decided something have a record in `runs/`.
 | Coverage | 90% of lines and branches per level | slice 100% and 100% (sign-off, `slice_route_r9`), top 99.73% and 99.68% (bench of commit e476c51) | `make coverage-slice`, `make coverage-top` |
 | Mutants | 26 of 30 and 14 of 20 per level | slice 27 and 19 (sign-off passes, `slice_route_r9`), top 28 and 17 (bench of commit e476c51) | `make test` (`runs/mutants.rst`) |
 | Gate-level simulation | every bench run on both netlists, random and all-ones starts | slice 22 of 22 (final netlist, sign-off of `slice_route_r12`); top 22 of 22 on the first layout's netlist (sign-off of `top-route-12`) | `signoff run` (gatesim) |
-| Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,194 to 7,371 and 313 flip-flops, 116,842 in all with the slices'), shift simulation passes on the stitched netlists (7,651 shift cycles) | `slice_route_r2`, `top-route-3`, `make scan-sim-slice`, `make scan-sim-top` |
+| Scan chains | eight a slice, 17 at the top | slice: 8 chains of 1,597 or 1,598, shift simulation passes on the stitched netlist; top: 17 chains (7,212 to 7,344 and 313 flip-flops, 116,778 in all with the slices'), shift simulation passes on the stitched netlists | `slice_route_r2`, `top-route-14`, `make scan-sim-slice`, `make scan-sim-top` |
 | Four-state reset | no unknown control output after reset | passes at both levels | `make xsim-slice`, `make xsim-top` |
 | Slice detailed routing | no violation | the router ends with none (20 min on 12 threads; again in the ECO stage, 21 min); sign-off's routing, DRC (63 of 315 windows) and LVS checks pass on the final database | `slice_route_r12` |
-| Top global routing | no overflow | 483 tracks after 10 extra iterations (1,096 in `top-route-10`; 61,143 with the channel between the slice rows open to logic); setup on the global routes -476.1 ps, a completion lane 570 um along the south strip | `top-route-12` (`runs/top-route-12.rst`) |
-| Top detailed routing | no violation | one pass, 30,161 violations (27 min on 12 threads, 29.2 GB); the second pass was killed out of memory beside a slice sign-off run; the first pass went on to fill and GDS | `top-route-12` |
+| Top global routing | no overflow | 1,672 tracks after 10 extra iterations, 1,383 of them horizontal over slice 3's east edge beside the routing column (483 in `top-route-12`); setup on the global routes -396.5 ps, the register block's reset copy to slice 7's capture registers | `top-route-14` (`runs/top-route-14.rst`) |
+| Top detailed routing | no violation | 668 violations after 15 passes (about 114 min on 12 threads, peak 31.8 GB), stopped there for time; 751 of pass 10's 776 at slice 3's east edge beside the routing column | `top-route-14` |
 | Full `signoff` run, slice (final database) | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | `signoff run signoff/rfe_slice.toml -j 5 --record`, `slice_route_r12` (`runs/slice_route_r11.rst`) |
-| Full `signoff` run, top (first layout) | SIGNOFF PASS | SIGNOFF FAIL, 13 passed: open slack, electrical, clocks, sdc, constrained, IR, LVS, routing, DRC (see the pending list); macros fails (trial slice LEF); bench, gatesim 22 of 22, equivalence, rtl, coverage, mutants and the rest pass | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-12` |
-| Top flat timing | setup and hold across the slice boundary | setup -448.9 ps (top to slice), hold -32.1 ps (slice to top), on the first layout; 0 loaded drivers without parasitics | `make flat-timing`, `top-route-12` |
+| Full `signoff` run, top | SIGNOFF PASS | not passed: open slack, electrical, clocks, sdc (scan inputs), IR, LVS (1 short), routing, DRC; macros and constrained clean, crossings passes on its rerun; see `runs/top-route-14.rst` and the pending list | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-14` |
+| Top flat timing | setup and hold across the slice boundary | setup -409.1 ps (top to slice -311.7, slice to top -102.1), hold -47.0 ps (slice to top); 0 loaded drivers without parasitics | `make flat-timing`, `top-route-14` |
 
 Closed: the specification, interface and review table; the reference model
 and the Murphi models; the whole RTL of both levels, frozen; both
@@ -105,37 +113,38 @@ checks met; constraints of both levels in both modes, passing `signoff
 timing target; scan stitching of both levels, with the chains of both
 levels simulated; gate-level simulation of both levels; the slice, signed
 off (SIGNOFF PASS on the final database of run slice_route_r12, every check
-in both modes); the top's placement, tree and repair on estimates (run
-top-route-12); a first top layout with fill, GDS and extraction, a full
-sign-off run of it in both modes, and flat timing across the hierarchy.
+in both modes); slice views with the arc to `scan_out`; the top built
+against the final slice views, routed, filled, streamed and extracted, with
+a full sign-off run of it in both modes and flat timing across the
+hierarchy (run top-route-14).
 
-Open: the whole top sign-off. Its layout is detailed routing's first pass
-only (30,161 router violations; the second pass was killed out of memory
-beside a slice sign-off run), taken on without the ECO stage, so the
-routing, LVS and DRC checks find the unfinished route's shorts, and the
-routing check's rules item did not run (its tool was killed out of memory
-while a local CI run shared the machine). Setup misses by 399.0 ps on the
-completion lanes, which run 570 um from their row register in the east
-strip to the south slices with no pin register at the slice; hold by 79.6
-ps. One tie cell drives 322 loads across the die (22 ns slew); placement now gives each tie load a cell of its own (run top-route-13, placed at the same +16.06 ps, not routed). The IR drop
-reads 19.6% along the north slices' edge, where the pin registers are
-packed; not read further. The top was built against trial slice views
-(slice run r11 after its tree), whose LEF differs from the final one. The
-scan ports have no timing entry in the locked limits, and the constraint
-checks read the scan outputs as unconstrained, which was not read further.
-The slice views come from the functional constraints, so the top's shift
-mode cannot time the chain links between slices through them. The 900 MHz
-ECO has not started. The slice and the top's own logic are about twice the
-plan's estimates, mostly because the review's fixes put a 256-entry context
-tag array and deeper queues into flip-flops; the specification corrects the
-planned sizes. The locked throughput limit (`bench_descriptors_per_cycle` at
-least 1.99) is looser than the specification's 1.995, which the testbench
-applies. Flow stamps chain on the previous stage's input hash, not its
-output: a change of a configuration file re-runs every stage after it, and
-a make target that names a stage's database (such as `measure` with
-`MEASURE_ODB`) rebuilds that stage first when its inputs changed. Detailed
-routing cannot resume from a pass's database; a routed database taken from
-one is copied into place by hand (`runs/top-route-12.rst`).
+Open: the whole top sign-off. Detailed routing of run top-route-14 was
+stopped after pass 14 with 668 violations, nearly all where nets from the
+south strip reach the 1,737 cells that placement and repair put in the
+routing column, which the plan keeps for the south row's lanes; global
+routing overflowed there by about 1,400 tracks. The ECO stage was skipped
+for time, so hold (-72.1 ps at the capture registers beside the slices) and
+the routed wires' slew (2,826 pins) are unrepaired. Setup misses by 409.1
+ps: packing each slice's capture registers at its pins moved the long wire
+to the row gather after them and to the register block's one reset copy
+(-396.5 ps at global routing); a trial that fixed that copy in the channel
+between the slice rows placed at -51.62 ps and was not taken. The new AND
+gates at `scan_out[8]` to `[15]` take an unbuffered wire from the north
+slices (3.41 ns slew), because the chain stage repairs with the functional
+constraints, in which those wires are constant. IR drop is 5.27%, now
+inside the slices, not read further. The scan inputs have no port entry in
+the locked limits. The 900 MHz ECO has not started. The slice and the top's
+own logic are about twice the plan's estimates, mostly because the review's
+fixes put a 256-entry context tag array and deeper queues into flip-flops;
+the specification corrects the planned sizes. The locked throughput limit
+(`bench_descriptors_per_cycle` at least 1.99) is looser than the
+specification's 1.995, which the testbench applies. Flow stamps chain on
+the previous stage's input hash, not its output: a change of a
+configuration file re-runs every stage after it, and a make target that
+names a stage's database (such as `measure` with `MEASURE_ODB`) rebuilds
+that stage first when its inputs changed. Detailed routing cannot resume
+from a pass's database; a routed database taken from one is copied into
+place by hand (`runs/top-route-14.rst`).
 
 ## Using the repository
 
