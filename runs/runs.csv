@@ -93,3 +93,4 @@ top-route-14,rfe_top,placement (final slice views; row-bus and capture registers
 top-route-14,rfe_top,repair after the tree (shift hold +10.01),-5.03,-32.83,6.70,,,,,c9a0e80
 top-route-14,rfe_top,global route (10 extra iterations; no repair),-396.52,-193151.67,-66.33,1672,,,,c9a0e80
 top-route-14,rfe_top,detailed route (passes 0 to 14 of 20; pass 14 snapshot taken on; ECO stage skipped),,,,,668,,,c9a0e80
+top-route-14,rfe_top,sign-off (pass 14 route; ECO stage skipped; 18 passed),-409.07,,-72.13,1672,668,,,c9a0e80

@@ -251,3 +251,16 @@ What the next run takes from this one: keep logic out of the routing column
 while placing; a reset copy of the APB side per slice row (RTL), and the row
 gathers of the capture registers placed per row; the chain stage's repair
 with the shift constraints too; the ECO stage, run to its end.
+
+The run ended in SIGNOFF FAIL, 18 passed (levels and goals among them);
+failed crossings, macros and constrained (the last two only on their stale
+pending rows, crossings on the removed entry, as above); open routing, IR,
+DRC, LVS, slack, clocks, electrical and sdc. **routing**: 96 shorts and 16
+failing rule items (Short on M2 to M7, 461 markers on M6), nearly all at x
+600 to 650 um, y 100 to 200 um, beside the routing column. **drc** (the deck
+ran 908 windows, as in run top-route-12): V6.S.1-2-3 with 140,936 markers,
+first at 698.80, 184.14 um in the east strip, in the grid's stacked vias from
+M2 to M7, whose connect has no ``-cut_pitch`` (not read further; whether the
+narrower slice halo added to them was not checked); M6.AUX.3 89, M5.S.2 6,
+M5.S.1 2 and V5.S.1-2-3 1, at slice 3's east edge. The run took 101 minutes.
+``runs/signoff.csv`` holds its 19 recorded figures.

@@ -52,13 +52,15 @@ the top's chains end on an AND with `scan_en`), and each tie load has its
 own tie cell; each slice's status and SA capture registers are packed at
 its pins. Detailed routing ran 15 passes (668 violations left, at slice 3's
 east edge, where 1,737 cells fill the routing column); the ECO stage was
-skipped for time. Its full sign-off run had, when this was written,
-passed bench, gatesim, equivalence, rtl, coverage, mutants, structure,
-placement, power, grid, parasitics, corners, exceptions and crossings (on
-its rerun), with macros and constrained clean; it leaves open slack (setup
--409.1 ps on the register block's row gather, hold -72.1 ps), electrical,
-clocks, IR drop (5.27%, now inside the slices), LVS (one short), routing,
-DRC and the scan inputs' constraints. Flat timing: setup -409.1 ps, hold
+skipped for time. Its full sign-off run ends in SIGNOFF FAIL, 18
+passed (bench, gatesim, equivalence, rtl, coverage, mutants, structure,
+placement, power, grid, parasitics, corners, exceptions, levels, goals and
+more); crossings passes on its rerun, and macros and constrained are clean
+but for their removed pending rows. Open: slack (setup -409.1 ps on the
+register block's row gather, hold -72.1 ps), electrical, clocks, IR drop
+(5.27%, now inside the slices), LVS (one short), routing (96 shorts beside
+the column), DRC (140,936 V6 spacing markers in the grid's stacked vias, and
+the column's markers) and the scan inputs' constraints. Flat timing: setup -409.1 ps, hold
 -47.0 ps.
 
 The top's first layout, run top-route-12 (`runs/top-route-12.rst`), gave
@@ -102,7 +104,7 @@ decided something have a record in `runs/`.
 | Top global routing | no overflow | 1,672 tracks after 10 extra iterations, 1,383 of them horizontal over slice 3's east edge beside the routing column (483 in `top-route-12`); setup on the global routes -396.5 ps, the register block's reset copy to slice 7's capture registers | `top-route-14` (`runs/top-route-14.rst`) |
 | Top detailed routing | no violation | 668 violations after 15 passes (about 114 min on 12 threads, peak 31.8 GB), stopped there for time; 751 of pass 10's 776 at slice 3's east edge beside the routing column | `top-route-14` |
 | Full `signoff` run, slice (final database) | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | `signoff run signoff/rfe_slice.toml -j 5 --record`, `slice_route_r12` (`runs/slice_route_r11.rst`) |
-| Full `signoff` run, top | SIGNOFF PASS | not passed: open slack, electrical, clocks, sdc (scan inputs), IR, LVS (1 short), routing, DRC; macros and constrained clean, crossings passes on its rerun; see `runs/top-route-14.rst` and the pending list | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-14` |
+| Full `signoff` run, top | SIGNOFF PASS | SIGNOFF FAIL, 18 passed: open slack, electrical, clocks, sdc (scan inputs), IR, LVS (1 short), routing, DRC; macros and constrained clean but for their removed pending rows, crossings passes on its rerun; see `runs/top-route-14.rst` and the pending list | `signoff run signoff/rfe_top.toml -j 8 --record`, `top-route-14` |
 | Top flat timing | setup and hold across the slice boundary | setup -409.1 ps (top to slice -311.7, slice to top -102.1), hold -47.0 ps (slice to top); 0 loaded drivers without parasitics | `make flat-timing`, `top-route-14` |
 
 Closed: the specification, interface and review table; the reference model
