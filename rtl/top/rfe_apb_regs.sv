@@ -298,24 +298,29 @@ module rfe_apb_regs (
   end
 
   // Capture the slice status pins beside each slice, then gather them per
-  // row, so that no path crosses the die with logic on it
+  // row, so that no path crosses the die with logic on it. The captures
+  // have no reset: they take the slices' outputs in every cycle, the slices
+  // (reset in the same cycle as this block) drive them low while in reset,
+  // so the captures are low a cycle later until the reset ends, and every
+  // register after them is reset. A reset term here took this block's reset
+  // copy from its corner to all eight slices' pins in one cycle.
+  always_ff @(posedge clk) begin
+    slice_ready <= slice_sts_ready;
+    event_in <= slice_sts_event;
+    sa_ack_in <= slice_sa_ack;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_ready <= 8'h00;
       slices_done <= 1'b0;
       core_ready <= 1'b0;
-      event_in <= '0;
-      sa_ack_in <= 8'h00;
       row_ack <= 2'b00;
     end else begin
-      slice_ready <= slice_sts_ready;
       for (int r = 0; r < 2; r++) begin
         row_ack[r] <= |sa_ack_in[4 * r +: 4];
       end
       slices_done <= &row_ready;
       core_ready <= slices_done && settings_valid;
-      event_in <= slice_sts_event;
-      sa_ack_in <= slice_sa_ack;
     end
   end
 
