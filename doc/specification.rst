@@ -1026,7 +1026,13 @@ each row bus, the distributor's and the completion return's ``row_data``,
 is packed in front of the row where the wire from its steer register and
 the wire on to the row's farthest slice are equally long (about x 195 um for
 the distributor and x 522 um for the completion return), so that each hop
-has a cycle for about half the way.
+has a cycle for about half the way. The register block's row registers
+(the row gathers ``row_rdata``, ``row_events``, ``row_ack`` and
+``row_ready``, and the row copies of the SA fields and the ageing interval)
+are packed the same way, halfway between the register block's corner and
+the row's farthest slice. The routing column east of the slice rows has no
+rows from the south row's foot to the north row's top, so that no cell
+stands where the south row's lanes turn.
 
 Registers beside the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1057,11 +1063,18 @@ or slices that it serves.
      - Captured per slice, then gathered per row in one register stage
    * - ``sts_ready``
      - Captured per slice, then combined per row and over the rows. The
-       row stage has no reset of its own, because its inputs are reset. The
-       dispatch merge and the release merge each take their own copy of the
-       captures for their credit returns.
+       row stage has no reset of its own, because its inputs are low in
+       reset. The dispatch merge and the release merge each take their own
+       copy of the captures for their credit returns.
    * - ``sts_event``
      - Captured per slice, then summed per row and over the rows
+
+The register block's captures of ``sts_ready``, ``sts_event`` and ``sa_ack``
+have no reset. They take the slices' outputs in every cycle, and the slices,
+reset in the same cycle as the register block, drive those outputs low in
+reset, so the captures are low from a cycle later until the reset ends and
+every register after them starts from its reset value. With a reset, the
+register block's one reset copy reached all eight slices' pins in one cycle.
    * - ``dsp_*``, ``rel_*``
      - A pin register per slice
 

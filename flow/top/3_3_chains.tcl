@@ -115,8 +115,10 @@ read_sdc $::env(SDC_FUNC)
 set_layers
 set_dont_use $dont_use_cells
 detailed_placement
-estimate_parasitics -placement
-repair_design -max_wire_length 150
+with_scan_free {
+    estimate_parasitics -placement
+    repair_design -max_wire_length 150
+}
 detailed_placement
 check_placement -verbose
 global_connect

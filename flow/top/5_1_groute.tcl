@@ -69,10 +69,10 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_p
     -location [port_location scan_en]
 insert_buffer -net [[[[ord::get_db_block] findBTerm {scan_out[16]}] getNet] getName] \
     -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_out_16_port_buffer -location [port_location {scan_out[16]}]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -max_wire_length 150
-set_case_analysis 0 [get_ports scan_en]
+with_scan_free {
+    estimate_parasitics -placement
+    repair_design -max_wire_length 150
+}
 detailed_placement
 check_placement -verbose
 

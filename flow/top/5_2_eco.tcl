@@ -118,10 +118,11 @@ foreach inst $latches {
 # The repair judges the wires of the last route, and every net is routed again after it, so it
 # keeps 10% off the slew and capacitance limits: without the margin, the new route took 22 pins
 # of the slice (a BUFx2 fanout buffer's 23 loads and others) to 330 ps against 320 (run
-# slice_route_r9), where the route before had left them under.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+# slice_route_r9), where the route before had left them under. The slices' scan_out pins are
+# freed with scan_en.
+with_scan_free {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Functional mode: setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"

@@ -95,6 +95,49 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
+# Keep the routing column east of the slice rows free of cells, from the south row's foot to the
+# north row's top: it carries the south row's lanes between the east strip and the south strip.
+# With rows there, placement and repair put 1,737 cells in it, the nets from the south strip to
+# the repeaters among them turned over u_slice_3's east edge, where the top has no horizontal
+# layer, and global routing overflowed there by 1,383 tracks; detailed routing left 668
+# violations and sign-off 96 shorts at that edge (run top-route-14).
+set column_x0 [expr {round(($west_strip + 4 * $slice_sites + 3 * $channel_sites) * $site_width * $dbu)}]
+set column_x1 [expr {round($slices_east * $site_width * $dbu)}]
+set column_y0 [expr {round($south_y * $dbu)}]
+set column_y1 [expr {round(($north_y + $slice_rows * $row_height) * $dbu)}]
+set column_cuts 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $column_y1 || [$box yMax] <= $column_y0
+            || [$box xMin] >= $column_x1 || [$box xMax] <= $column_x0} {
+        continue
+    }
+    set name [$row getName]
+    set row_site [$row getSite]
+    set pitch [$row_site getWidth]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set x_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($column_x0 - $x) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $x $y $orient $direction $west_sites $pitch
+    }
+    set east_x [expr {$x + int(ceil(double($column_x1 - $x) / $pitch)) * $pitch}]
+    set east_sites [expr {($x_end - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient $direction $east_sites $pitch
+    }
+    incr column_cuts
+}
+if {!$column_cuts} {
+    error "floorplan: no row crosses the routing column"
+}
+puts [format "Routing column x %.3f to %.3f um, y %.3f to %.3f um: %d rows cut" \
+    [expr {$column_x0 / double($dbu)}] [expr {$column_x1 / double($dbu)}] \
+    [expr {$column_y0 / double($dbu)}] [expr {$column_y1 / double($dbu)}] $column_cuts]
+
 # Cut rows under the slices and across the channels between neighbours in a row, then add taps.
 # The channel between the two rows keeps its rows, one row off each slice: a wire from a south
 # slice's pins to the north strip crosses two slices: 416 um of M7, whose resistance and

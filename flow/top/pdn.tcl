@@ -19,9 +19,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 
-# Space the cuts above M6 as the DRC deck wants; pdngen's default arrays are too tight
+# Space the cuts from M6 up as the DRC deck wants; pdngen's default arrays are too tight. The
+# stacks from the M2 rails to the M7 straps had no cut pitch, and their V6 arrays gave 140,936
+# V6.S.1-2-3 spacing markers at sign-off (run top-route-14).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -356,11 +356,45 @@ for {set s 0} {$s < 8} {incr s} {
     lappend packed {*}[pack_members $center $edge [expr {$south ? -4 : 4}] [dict get $capture_members $s] 2.0]
 }
 
-# Keep the counters, their read, the readiness gather and the APB side at the south end of
+# Put each slice row's register block registers (the row gathers row_rdata, row_events, row_ack
+# and row_ready, and the row repeaters row_sa_write, row_sa_row, row_sa_wdata and
+# row_age_interval) where the wire from the register block's corner and the wire to the row's
+# farthest slice are about equally long, as the row buses' repeaters are. Left to the placer,
+# they stood near the corner: slice 7's sa_rdata_in to row_rdata read -409.1 ps and event_in to
+# row_events -375.9 ps at sign-off, and row_sa_wdata to slice 7 -265.2 ps (run top-route-14).
+# The box stands 14 rows off the pin edge, clear of the slices' pin and capture registers.
+set apb_x 20.0
+set apb_y [expr {[ord::dbu_to_microns [$core yMin]] + 20 * $row_height_um}]
+set row_widths {row_rdata 64 row_events 33 row_ack 1 row_ready 1 row_sa_write 1 row_sa_row 8
+                row_sa_wdata 64 row_age_interval 16}
+set row_members {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_apb_regs\.(row_[a-z_]+)\[(\d+)\]\$} $name -> kind bit] && [dict exists $row_widths $kind]} {
+        dict lappend row_members [expr {$bit / [dict get $row_widths $kind]}] [list $name $inst]
+    }
+}
+set row_count [tcl::mathop::+ {*}[dict values $row_widths]]
+for {set r 0} {$r < 2} {incr r} {
+    if {![dict exists $row_members $r] || [llength [dict get $row_members $r]] != $row_count} {
+        error "place: slice row $r has not $row_count row registers in u_apb_regs"
+    }
+    set far u_slice_[expr {4 * $r + 3}]
+    lassign [pin_edge_rows $far] edge south
+    set far_x [pin_span_center $far {sts sa_}]
+    set reach [expr {abs($edge - $apb_y)}]
+    set center [expr {max($apb_x, ($apb_x + $far_x - $reach) / 2.0)}]
+    set box_edge [expr {$south ? $edge - 14 * $row_height_um : $edge + 14 * $row_height_um}]
+    puts [format "Row %d registers of u_apb_regs at x %.1f um (register block at %.1f %.1f, farthest pins at x %.1f, %.1f um away)" \
+        $r $center $apb_x $apb_y $far_x $reach]
+    lappend packed {*}[pack_members $center $box_edge [expr {$south ? -8 : 8}] [dict get $row_members $r] 2.0]
+}
+
+# Keep the counters, their read, the readiness result and the APB side at the south end of
 # the west strip, beside the APB pins, where the counter read's select and result stay short
 lappend packed {*}[pack 20 [ord::dbu_to_microns [$core yMin]] 40 {u_apb_regs.counter_*
     u_apb_regs.low_carry* u_apb_regs.middle_carry* u_apb_regs.event_sum* u_apb_regs.count_*
-    u_apb_regs.response* u_apb_regs.core_state* u_apb_regs.ack* u_apb_regs.row_ready*
+    u_apb_regs.response* u_apb_regs.core_state* u_apb_regs.ack*
     u_apb_regs.slices_done* u_apb_regs.u_req_* u_apb_regs.u_ack_sync* u_apb_regs.apb_*
     u_apb_regs.sa_result* u_apb_regs.req_* u_apb_regs.pready_q*}]
 

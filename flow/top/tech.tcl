@@ -59,3 +59,20 @@ proc set_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 }
+
+# Run a repair with the scan nets free. The functional constraints hold scan_en and the slices'
+# scan_out pins at 0, and repair skips a net under case analysis: the links between the slices'
+# chains and the wires into the AND gates at the top's scan_out ports were left unbuffered, up to
+# 3.41 ns of slew at sign-off (run top-route-14). These nets have no timing requirement in the
+# functional mode, only the electrical limits.
+proc with_scan_free {body} {
+    set held [get_pins {u_slice_*/scan_out[*]}]
+    if {[llength $held] != 64} {
+        error "expected 64 slice scan_out pins, found [llength $held]"
+    }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $held
+    uplevel 1 $body
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $held
+}
