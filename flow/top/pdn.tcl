@@ -16,8 +16,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20.0 -pitch 43.2 -offset 10.0
+# M8 and M9 carry only the supplies. The deck allows straps of at most 2 um, so the mesh gets its
+# width from a strap of each net every 10.8 um: with one every 43.2 um, the mesh between the bumps
+# dropped 5.27% at sign-off, 36.9 mV at slice 2's pins and 31 mV at the cells in the channel
+# between the slice rows (run top-route-14).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 
 # Space the cuts from M6 up as the DRC deck wants; pdngen's default arrays are too tight. The

@@ -1,8 +1,10 @@
 # rfe_top supply bumps for sign-off
 
 # Bumps sit on the M9 mesh where a strap of their net crosses an M8 strap of the same net, at every
-# second crossing each way (86.4 um apart for each net), which is the package's bump pitch. Sign-off
-# feeds the grid at these points only.
+# eighth crossing each way (86.4 um apart for each net, the straps of a net being 10.8 um apart),
+# which is the package's bump pitch. A bump's pad is taken as 16 um across, and it touches its
+# net's M9 strap under it over that length: each bump is given as 11 points 1.6 um apart along the
+# strap, the strap's width, centred on the crossing. Sign-off feeds the grid at these points only.
 read_db $::env(PDN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,13 +39,20 @@ foreach net_name {VDD VSS} {
         error "$net_name has [llength $columns] M9 and [llength $rows] M8 straps"
     }
     set points {}
-    for {set i 0} {$i < [llength $columns]} {incr i 2} {
-        for {set j 0} {$j < [llength $rows]} {incr j 2} {
-            lappend points [format {["M9", %.3f, %.3f]} [expr {double([lindex $columns $i]) / $dbu}] \
-                [expr {double([lindex $rows $j]) / $dbu}]]
+    set bumps 0
+    for {set i 3} {$i < [llength $columns]} {incr i 8} {
+        for {set j 3} {$j < [llength $rows]} {incr j 8} {
+            incr bumps
+            for {set k -5} {$k <= 5} {incr k} {
+                lappend points [format {["M9", %.3f, %.3f]} [expr {double([lindex $columns $i]) / $dbu}] \
+                    [expr {double([lindex $rows $j]) / $dbu + 1.6 * $k}]]
+            }
         }
     }
+    if {$bumps < 2} {
+        error "$net_name has $bumps bumps"
+    }
     puts $out "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
-    puts "$net_name: [llength $points] bumps"
+    puts "$net_name: $bumps bumps, [llength $points] points"
 }
 close $out
