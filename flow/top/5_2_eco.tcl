@@ -36,8 +36,14 @@ proc report_stage {stage} {
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+# Extract the routed wires in a session of its own, so that this one keeps the router's patches
+# on the wires that stay
 read_sdc $::env(SDC_FUNC)
-extract_routed
+set droute_spef $::env(PNR_DIR)/5_2_droute.spef
+file delete $droute_spef
+exec openroad -no_init -exit -threads 4 [file join [file dirname [info script]] 5_2_eco_extract.tcl] \
+    >@ stdout 2>@ stderr
+read_spef $droute_spef
 report_stage 5_2_eco_before
 
 set snapshot [eco_snapshot]
@@ -45,7 +51,7 @@ global_route -start_incremental
 # The resizer estimates the nets that it changes from the global routes; every other net keeps
 # its extracted parasitics
 estimate_parasitics -global_routing
-extract_routed
+read_spef $droute_spef
 
 # Ports that reach anything but a single buffer get a buffer of their own. The detailed placer's
 # grid must stand first (insert_buffer crashed without it on the routed slice, SIGFPE in
@@ -124,8 +130,13 @@ with_scan_free {
     repair_design -slew_margin 10 -cap_margin 10
 }
 
-# Functional mode: setup at the slow corner, then hold at both
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,buffer,vt_swap"
+# Functional mode: setup at the slow corner, then hold at both. The scan flip-flops may be sized
+# up here: placement and the tree keep them at SDFHx1, which took 137 ps from the clock to drive
+# the pin registers' long wires at global routing (run top-route-15). The worst 30% of the
+# failing endpoints are repaired, which bounds the stage's time with some thousands failing.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_L */SDFHx3_ASAP7_75t_L */SDFHx4_ASAP7_75t_L
+    */SDFHx1_ASAP7_75t_SL */SDFHx2_ASAP7_75t_SL */SDFHx3_ASAP7_75t_SL */SDFHx4_ASAP7_75t_SL}]
+repair_timing -setup -setup_margin 0 -repair_tns 30 -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10
 
 # Shift mode: hold on the chains
@@ -142,11 +153,11 @@ eco_destroy_changed_wires $snapshot
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/5_2_eco_congestion.rpt
 global_connect
 
-# Take the wires off every signal net and route the top again from its global routes
-# Routed again over its own wires, the slice gave the router 2.47 million violations in its first
-# pass (run slice_route_r7).
-eco_destroy_all_wires
-
+# Route the changed nets in detail beside the wires that stay. The slice's ECO stage takes the
+# wires off every signal net and routes again, since routed over its own wires after an
+# extraction in the same session, the slice gave the router 2.47 million violations in its first
+# pass (run slice_route_r7). Here the extraction ran in a session of its own, and a full route of
+# the top again takes as long as its first (about two hours, run top-route-14).
 set_routing_layers -signal M2-M7
 detailed_route \
     -output_drc $::env(PNR_DIR)/5_2_eco_drc.rpt \
