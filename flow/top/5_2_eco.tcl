@@ -48,9 +48,13 @@ report_stage 5_2_eco_before
 
 set snapshot [eco_snapshot]
 global_route -start_incremental
-# The resizer estimates the nets that it changes from the global routes; every other net keeps
-# its extracted parasitics
-estimate_parasitics -global_routing
+# The resizer estimates the nets that it changes from their placement; every other net keeps its
+# extracted parasitics. With the estimates from the global routes, repair_design showed no
+# progress past its first line for 13 minutes (run top-route-15); with these, a probe on that
+# run's routed database ended repair_design in 54 s and the setup repair in 6 min 8 s, from
+# -459.7 to -5.6 ps on these estimates. In that probe, global_route -end_incremental on the
+# 7,271 changed nets had not ended after 40 minutes: not yet read further.
+estimate_parasitics -placement
 read_spef $droute_spef
 
 # Ports that reach anything but a single buffer get a buffer of their own. The detailed placer's
