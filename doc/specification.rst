@@ -1329,7 +1329,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 01cbaf0: ``rtl/`` and the memory models in
-``tb/models/`` have not changed since. From the freeze on, a change to the
+``tb/models/`` have changed since only as the table below lists. From the freeze on, a change to the
 RTL needs a reason from a report, a review finding or a failing test, given
 in its commit message, and CI runs the coverage check of both levels on
 every landing. The layout runs to GDS in ``runs/`` start from the netlists
@@ -1351,6 +1351,14 @@ Changes after the freeze:
      - Failing test: the top's gate-level simulation failed all 22 runs on
        these assertions, which fired on the first clock edge from random
        and all-ones starts (run top-route-3).
+   * - 2a1fdd0
+     - The register block's captures of the slices' ``sts_ready``,
+       ``sts_event`` and ``sa_ack`` (``slice_ready``, ``event_in``,
+       ``sa_ack_in``) have no reset (Registers beside the slices).
+     - Report: global routing of run top-route-14 read its worst setup path,
+       -396.5 ps, from the register block's reset copy to slice 7's capture
+       registers, about 950 um in one cycle; sign-off read -318.2 ps on 39
+       such endpoints.
 
 Verification status
 -------------------

@@ -94,3 +94,10 @@ top-route-14,rfe_top,repair after the tree (shift hold +10.01),-5.03,-32.83,6.70
 top-route-14,rfe_top,global route (10 extra iterations; no repair),-396.52,-193151.67,-66.33,1672,,,,c9a0e80
 top-route-14,rfe_top,detailed route (passes 0 to 14 of 20; pass 14 snapshot taken on; ECO stage skipped),,,,,668,,,c9a0e80
 top-route-14,rfe_top,sign-off (pass 14 route; ECO stage skipped; 18 passed),-409.07,,-72.13,1672,668,,,c9a0e80
+top-route-15,rfe_top,placement (ideal clock),12.29,0.00,21.31,,,247871,,60206f1
+top-route-15,rfe_top,scan chains,-8.29,,-9.47,,,,,60206f1
+top-route-15,rfe_top,repair after the tree (shift hold +10.01),-3.55,-20.86,9.54,,,,,60206f1
+top-route-15,rfe_top,global route (10 extra iterations; no repair),-327.04,-207705.56,-40.23,438,,,,60206f1
+top-route-15,rfe_top,detailed route (passes 0 to 20),,,,,102,,,60206f1
+top-route-15,rfe_top,ECO stage start (own extraction; stage stopped in repair_design and skipped),-459.68,-330728.43,-90.04,,,,,f927f9b
+top-route-15,rfe_top,sign-off (21 passes routed; ECO stage skipped; SIGNOFF OPEN, 21 passed),-345.82,,-31.00,438,102,,,f927f9b
