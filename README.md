@@ -64,11 +64,11 @@ its first repair, which estimated the changed nets from incremental global
 routes, and was stopped and skipped; a probe of its repairs on the routed
 database with placement estimates for the changed nets read setup -5.6 ps
 and hold +10.0 ps in 8 minutes, and the stage now uses them, not yet run
-in full. The full sign-off run of run top-route-15 ends in SIGNOFF OPEN, 21 passed,
-every miss in a pending row; V6 spacing (140,936 markers before) and the
-column's shorts of run top-route-14 are gone.
-Open: slack (setup -345.8 ps on the lanes that the skipped ECO stage would
-repair, hold -31.0 ps), electrical (0.99 ns on long routed wires; 16
+in full. The full sign-off run of run top-route-15 ends in SIGNOFF OPEN,
+21 passed, every miss in a pending row; the V6 spacing markers (140,936
+before) are gone, and the routing check's shorts fell from 96 to 17.
+Open: slack (setup -345.8 ps on the lanes between the slices' pin registers
+and the merges, unrepaired with the ECO stage skipped; hold -31.0 ps), electrical (0.99 ns on long routed wires; 16
 `scan_out` ports without a buffer), clocks (slew 138.4 ps on 26 pins, port
 skew on 319 registers), IR drop (2.81%, at the slices' own nodes; every top
 cell within 2.0%), LVS (2 shorts), routing (17 shorts inside slice 3's
