@@ -7,9 +7,6 @@ read_sdc $::env(SDC_FUNC)
 set_layers
 set_dont_use $dont_use_cells
 
-# Estimate clock wires on M5, where the tree runs
-set_wire_rc -clock -layer M5
-
 # Sort the clk sinks into the slices, the clock gates and the flip-flops of each strip.
 # Size the clock gates up to LVT x3 on the way: the synthesized RVT x1 gate takes about 85 ps
 # to drive the root of its own tree, and that delay comes off the enable paths into the gate.
@@ -69,7 +66,7 @@ foreach {kind groups} [list registers $registers gates $gates] {
             $iterm disconnect
             $iterm connect $net
         }
-        lappend tap_nets $name
+        lappend tap_nets [$net getName]
         puts [format "Clock tap %-24s %5d sinks, root at %6.1f %6.1f" $name [llength $iterms] $x $y]
     }
 }
@@ -121,7 +118,7 @@ foreach iterm [remove_buffers $clk_net] {
     set inst [$iterm getInst]
     set region [clock_region {*}[inst_center $inst]]
     set tap [expr {[string match ICG* [[$inst getMaster] getName]] ? "clk_gates_$region" : "clk_$region"}]
-    set tap_net [$block findNet $tap]
+    set tap_net [$block findNet ${tap}_net]
     if {$tap_net eq "NULL"} {
         # A region with no clock gate of its own at the start has no gates' tap (run top-route-12:
         # gate _76388_ of the column): hang the pin on the nearest tap of its kind
@@ -140,7 +137,7 @@ foreach iterm [remove_buffers $clk_net] {
                 set tap $name
             }
         }
-        set tap_net [$block findNet $tap]
+        set tap_net [$block findNet ${tap}_net]
         if {$tap_net eq "NULL"} {
             error "no tap for the clock pin [$inst getName]/[[$iterm getMTerm] getName]"
         }

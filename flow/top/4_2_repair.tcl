@@ -7,7 +7,6 @@ read_db $::env(PNR_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_layers
-set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_worst_slack -max

@@ -69,8 +69,9 @@ puts "Non-default rule taken off $ndr_nets clock nets"
 pin_access
 # Resistance-aware layer assignment puts the nets of the worst paths on the upper layers. Run
 # top-route-9's database, routed again with it and nothing else changed, read setup -304.2 ps in
-# place of -842.9 ps, with about the same overflow (1,204 tracks against 1,131).
-global_route -congestion_iterations 10 -allow_congestion -resistance_aware -critical_nets_percentage 30 \
+# place of -842.9 ps, with about the same overflow (1,204 tracks against 1,131). With every net
+# taken as critical, run top-route-16's database read -320.4 ps in place of -410.0 ps.
+global_route -congestion_iterations 10 -allow_congestion -resistance_aware -critical_nets_percentage 100 \
     -congestion_report_file $::env(PNR_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -33,13 +33,16 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Place a buffer at x y (um) on input_net, driving a new clock net of its own name
+# Place a buffer at x y (um) on input_net, driving a new clock net named after it. The net
+# must not take the buffer's own name: a SPEF reader takes the net's internal nodes (name:16)
+# for pins of the instance of that name and drops them, with the trunks' and taps' wires
+# (1,001 warnings STA-1652 on run top-route-16's parasitics).
 proc clock_buffer {name cell x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net

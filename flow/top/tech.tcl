@@ -52,9 +52,14 @@ proc set_layers {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 
-    # Estimate signal wires on M4 to M7, where the top's long nets run. The platform's default
-    # averages in M2 and M3 and doubles the resistance of a bus that crosses a strip.
-    set_wire_rc -signal -layers {M4 M5 M6 M7}
+    # Estimate wires with the layers that the global router gives them. On run top-route-16's
+    # global routes, the nets longer than 100 um ran 12% on M2, 21% on M3 and 67% on M4 to M7,
+    # about 25 ohm/um over their length, against the 16 of an M4 to M7 estimate: the worst lane
+    # read 672 ps of data at placement and 1,345 ps at global route. M2 to M7 averaged gives 24.
+    # The clock nets' guides on M4 to M7 lay 62% on M6 and M7 (15 ohm/um over the four), against
+    # 19 for an M5 estimate, and the worst path's capturing branch arrived 193 ps earlier there.
+    set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
+    set_wire_rc -clock -layers {M4 M5 M6 M7}
 
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
@@ -115,8 +120,9 @@ proc set_top_routing_adjustments {} {
     # over the slice, where the top may route, and turned east to the column inside it, over
     # gcells that have no horizontal capacity (overflow at x 636 to 649 um, y 144 to 174 um);
     # detailed routing left 96 of its 102 violations there, shorts into the slice. M7 over the
-    # slice's east 25 um is closed to the global router; the slice's release lane runs on M7 at
-    # 28 to 36 um from that edge.
+    # slice's east 28 um is closed to the global router, up to the release lane that runs on M7
+    # at 28 to 36 um from that edge. With 25 um closed (run top-route-16), one net still came
+    # down just west of the band and ran east on M6 inside the slice: 38 of the 60 violations.
     set east_box [lindex $slice_boxes end]
     foreach box $slice_boxes {
         if {[lindex $box 1] >= [lindex $east_box 1] - 0.5 && [lindex $box 2] < [lindex $east_box 2]} {
@@ -124,7 +130,7 @@ proc set_top_routing_adjustments {} {
         }
     }
     lassign $east_box x0 x1 y0 y1
-    set_global_routing_region_adjustment [list [expr {$x1 - 25.0}] $y0 $x1 $y1] -layer M7 -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x1 - 28.0}] $y0 $x1 $y1] -layer M7 -adjustment 1.0
     puts [format "M7 closed to global routing over x %.3f to %.3f um, y %.3f to %.3f um" \
-        [expr {$x1 - 25.0}] $x1 $y0 $y1]
+        [expr {$x1 - 28.0}] $x1 $y0 $y1]
 }
