@@ -177,10 +177,10 @@ if {100.0 * $slvt / $cells > 25.0} {
     error "the round takes SLVT over 25% of the cells"
 }
 
-# Take the wires off the nets of new, moved and resized cells
-set destroyed 0
+# Count the nets whose wires the round invalidates
+set touched_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$net getName]
@@ -192,27 +192,17 @@ foreach net [[ord::get_db_block] getNets] {
             break
         }
     }
-    if {$touched} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
+    incr touched_nets $touched
 }
-puts "ECO: wires taken off $destroyed nets"
-
-# Count the nets left without wires
-# Repair under incremental global routing already takes the wires off the nets that it changes.
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-puts "ECO: $unrouted nets to route"
+puts "ECO: $touched_nets nets changed"
 global_route -end_incremental -congestion_report_file $build/reports/eco_round1_congestion.rpt
 global_connect
 
-# Route the changed nets in detail
+# Take the wires off every signal net and route the slice again from its global routes
+# Routed over the wires that it kept, the round's first run got 2,430,325 violations at 90% of
+# the router's first pass and 29.7 GB (run slice_eco_900_r1), as the base's own ECO stage did
+# once. Routed from the global routes alone, the base's ECO stage ended clean in 21 minutes.
+eco_destroy_all_wires
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
     -output_drc $build/reports/eco_round1_drc.rpt \

@@ -119,7 +119,9 @@ with_scan_free {
     estimate_parasitics -placement
     repair_design -max_wire_length 150
 }
-detailed_placement
+# Allow a repeater to move off a slice. With the wires estimated on M2 to M7, the links over the
+# slices got buffers midway, and one (wire61463) found no site within 100 rows (run top-route-17).
+detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 global_connect
 
