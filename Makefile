@@ -8,7 +8,7 @@ JOBS ?= 8
 .PHONY: test ci-steps model model-check tiling queues \
         bench-slice bench-top mutants-slice mutants-top \
         slice-place slice-views synth-window128 top-synth top-floorplan top-place early-slice early-top \
-        floorplan-check-slice floorplan-check-top slice-final top-final slice-eco-900 signoff clean
+        floorplan-check-slice floorplan-check-top slice-final top-final slice-eco-900 top-eco-900 signoff clean
 
 # Continuous integration: every step of ci-steps, with a closing count
 test:
@@ -90,6 +90,11 @@ slice-final:
 # build/rfe_slice_900 (outside CI)
 slice-eco-900:
 	$(MAKE) -C eco
+
+# Top at 900 MHz: ECO round 1 on the routed base against the slice revision's views, to GDS and
+# parasitics in build/rfe_top_900 (outside CI)
+top-eco-900:
+	$(MAKE) -C eco top
 
 # Top from placement to GDS, against the routed slice's views
 top-final: slice-final

@@ -85,3 +85,6 @@ $(VIEWS)/rfe_slice_%.lib: $(FINAL)/rfe_slice.spef $(SLICE_DIR)/6_2_views.tcl
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SLICE_DIR)/6_2_views.tcl \
 	  2>&1 | tee $(BUILD)/logs/6_2_views_$*.log
+
+# The top's 900 MHz revision, built after the slice's (make top)
+include $(ECO_DIR)/rfe_top_900.mk

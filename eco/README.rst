@@ -1,5 +1,5 @@
-900 MHz ECO of the slice
-========================
+900 MHz ECO
+===========
 
 The 900 MHz revision of ``rfe_slice`` is made by timing ECO rounds on the
 signed-off base database (870 MHz, ``build/rfe_slice/final/rfe_slice.odb``).
@@ -86,3 +86,68 @@ A next round starts from the previous round's final database and SPEF: copy
 them to ``start.odb`` and ``start.spef`` of a new folder and add a script
 ``rfe_slice_900_roundN.tcl``.
 The 3% counts against the signed-off base, over all rounds together.
+
+The top's round
+---------------
+
+The top's 900 MHz revision is made in the same way on the base top's final
+database (``build/rfe_top/final/rfe_top.odb`` and its SPEF), timed with the
+slice revision's views (``build/rfe_slice_900/views``). Its constraints are
+``constraints/rfe_top.func.sdc`` read with ``CLK_PERIOD_PS`` at 1111, then
+``rfe_top_900.func.sdc``, which sets the setup uncertainty back to 34.5 ps.
+The base file gives 33.4 ps at 1111 ps. From the project's root::
+
+    make top-eco-900
+
+This builds the slice revision first if it is not built yet, then
+``build/rfe_top_900/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result
+   * - Copy of the base and its parasitics
+     -
+     - ``start.odb``, ``start.spef``
+   * - Round 1
+     - ``eco/rfe_top_900_round1.tcl``
+     - ``5_2_eco.odb``, ``logs/eco_round1.log``, ``reports/eco_round1_*``
+   * - Fill, final database and netlist
+     - ``flow/top/5_3_fill.tcl``
+     - ``final/rfe_top.odb``, ``.def``, ``.v``
+   * - Parasitics
+     - ``flow/top/6_1_extract.tcl``
+     - ``final/rfe_top.spef``
+   * - GDS, with the slice revision's GDS merged in
+     - the flow's KLayout step
+     - ``final/rfe_top.gds``
+
+The round prints the same ``TIMING`` and ``ECO:`` lines as the slice's. It
+differs in where cells may go. The top's sign-off configuration keeps
+``placement`` in its ``[frozen]`` table, because no other key sees the slices'
+places, and that key holds every cell of the base where it stands. The round
+therefore keeps a resize only where the new outline fits in its row beside
+its neighbours. A resize that does not fit is put back, the cell is kept from
+the resizer, and setup is repaired again around it, up to three passes. Every
+cell of the base is locked while the new buffers are legalized, and the round
+stops before routing if one of them moved or was removed. The 3% counts
+against the 78,663 logic cells of run top-route-15's final netlist. Set the
+count in the sign-off goal again from the database that the round starts
+from.
+
+By default only the changed nets are routed again, over the wires that stay.
+Note that the slice's first round failed in that way, with 2.43 million
+violations in the router's first pass. With ``ECO_ROUTE=all`` the round takes
+the wires off every signal net and routes the whole top from its global
+routes, which takes about as long as the base's own route (about two hours on
+12 threads in run top-route-14). ``DROUTE_END_ITER=N`` ends the detailed route
+after pass N.
+
+Sign-off of the revision::
+
+    signoff run signoff/rfe_top_900.toml -j 3 --out build/signoff/rfe_top_900
+
+The top's round has not run yet, because the base top has no final database
+that closes at 870 MHz. Only its Tcl syntax has been checked.
