@@ -8,7 +8,7 @@ JOBS ?= 8
 .PHONY: test ci-steps model model-check tiling queues \
         bench-slice bench-top mutants-slice mutants-top \
         slice-place slice-views synth-window128 top-synth top-floorplan top-place early-slice early-top \
-        floorplan-check-slice floorplan-check-top slice-final top-final slice-eco-900 top-eco-900 signoff clean
+        floorplan-check-slice floorplan-check-top slice-final top-final slice-eco-900 top-eco-900 handoff signoff clean
 
 # Continuous integration: every step of ci-steps, with a closing count
 test:
@@ -103,13 +103,26 @@ top-final: slice-final
 	  openroad -no_init -exit scripts/top/bumps.tcl
 	diff -u signoff/rfe_top.bumps.toml build/rfe_top/bumps.toml
 
-# Whole sign-off of both levels from a clean checkout, then the project's own checks
+# Whole sign-off of both levels and both revisions from a clean checkout, with the project's own
+# checks. The 900 MHz rounds start from the base's final databases, so they run after them.
 FINAL_NETLISTS := SCAN_SLICE_NETLIST=build/rfe_slice/final/rfe_slice.v SCAN_TOP_NETLIST=build/rfe_top/final/rfe_top.v
+ECO_NETLISTS := SCAN_SLICE_NETLIST=build/rfe_slice_900/final/rfe_slice.v SCAN_TOP_NETLIST=build/rfe_top_900/final/rfe_top.v
 signoff: slice-final top-final
 	$(MAKE) scan-sim-slice scan-sim-top $(FINAL_NETLISTS)
 	$(MAKE) xsim-slice xsim-top clock-slice clock-top flat-timing
 	$(SIGNOFF) run signoff/rfe_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/rfe_top.toml -j $(JOBS)
+	$(MAKE) slice-eco-900
+	$(MAKE) top-eco-900
+	$(MAKE) scan-sim-slice scan-sim-top $(ECO_NETLISTS)
+	MEASURE_ODB=build/rfe_slice_900/final/rfe_slice.odb openroad -no_init -exit scripts/slice/measure.tcl
+	MEASURE_ODB=build/rfe_top_900/final/rfe_top.odb openroad -no_init -exit scripts/slice/measure.tcl
+	$(SIGNOFF) run signoff/rfe_slice_900.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/rfe_top_900.toml -j $(JOBS)
+
+# Hand-off views of both revisions in build/handoff, with a manifest; run after make signoff
+handoff:
+	$(PYTHON) scripts/handoff.py
 
 # The project's own checks: scan shift, four-state reset, clock tree, flat timing, coverage
 include scripts/scan/scan.mk

@@ -1,13 +1,94 @@
 Ntcheu-RFE integration notes
 ============================
 
-You integrate ``rfe_top`` as one hard block. It contains the eight slices, its
-own clock tree and power grid, and a keep-out at its south-east corner that is
-left for the chip's process monitor and thermal sensor. Ingress enters on the
-west edge, dispatch leaves and completions enter on the east edge above the
-keep-out, release leaves on the north edge, and APB, ``pclk``, ``presetn`` and
-scan are on the south edge. The interface specification gives every port,
-layout and register, and the specification gives the design behind them.
+You integrate ``rfe_top`` as one hard block of 838.512 x 537.300 um. It
+contains the eight slices, its own clock tree and power grid, and a keep-out
+at its south-east corner that is left for the chip's process monitor and
+thermal sensor. The interface specification gives every port, field and
+register, and the specification gives the design behind them.
+
+The block comes in two revisions, which share their outline, pins, function,
+slice placement and clock tree. The base revision runs ``clk`` at 1.149 ns
+(870 MHz). The 900 MHz revision (1.111 ns) is made from the routed base by
+timing ECO rounds, which only resize cells, swap them between LVT and SLVT
+and add buffers, at both levels. Both revisions are handed off.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both revisions and both levels into
+``build/handoff/<revision>/<level>/``, where the revision is ``base`` or
+``900`` and the level ``rfe_slice`` or ``rfe_top``. Run it after ``make
+signoff``, which builds every view. It stops with a list of what is missing
+if any input is not built, and copies nothing then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``rfe_top.gds``, ``rfe_slice.gds``
+     - The top's GDS has the slices merged in
+   * - Netlist
+     - ``rfe_top.v``, ``rfe_slice.v``
+     - The top's netlist has the slices as instances of ``rfe_slice``
+   * - SPEF
+     - ``rfe_top.spef``, ``rfe_slice.spef``
+     - One file per level, for every corner. Read a slice's file for each
+       instance (``read_spef -path u_slice_N``) in a flat run.
+   * - SDC
+     - ``rfe_top.func.sdc``, ``rfe_top.shift.sdc`` and the slice's alike
+     - One file per mode
+   * - LEF abstract
+     - ``rfe_slice.lef``
+     - Slice only
+   * - Liberty
+     - ``rfe_slice_slow.lib``, ``rfe_slice_typical.lib``,
+       ``rfe_slice_fast.lib``
+     - Slice only, SS (0.63 V, 100 C), TT and FF corners of the kit
+
+Each revision's top is built and timed against its own revision of the
+slice views: ``900/rfe_top`` against ``900/rfe_slice``. The 900 MHz
+functional constraints are the base file with its period variable set to
+1111 ahead of it (``CLK_PERIOD`` for the slice, ``CLK_PERIOD_PS`` for the top),
+then the revision's own file, which sets the setup uncertainty back to
+34.5 ps. ``build/handoff/manifest.tsv`` lists every file with its size,
+SHA-256, revision and source path, and the commit that it was made from.
+
+No hand-off has been made yet. The 900 MHz revision is not built, so ``make
+handoff`` stops on its missing inputs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ports
+   * - West
+     - ``ing0_*``, ``ing1_*``, ``rst_n``, and ``clk`` on M4 at the middle of
+       the edge
+   * - East, above the keep-out
+     - ``dsp0_*``, ``dsp1_*``, ``cpl0_*``, ``cpl1_*``
+   * - North
+     - ``rel0_*``, ``rel1_*``
+   * - South, west of the keep-out
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_en``, ``scan_in[16:0]``,
+       ``scan_out[16:0]``
+
+Pins on the west and east edges are on M4 and M6, those on the north and
+south edges on M5 and M7, with two free tracks between neighbours on a
+layer. Every port is registered on the block's side, with no logic between
+pin and flip-flop.
+
+The keep-out is a square of 167.702 um, one fifth of the block's width, at
+the south-east corner. It holds no cells and no routing on M1 to M7, and the
+block's M8 and M9 mesh passes over it.
 
 Clocks
 ------
@@ -18,7 +99,7 @@ Clocks
 
    * - Clock
      - Base revision
-     - ECO revision
+     - 900 MHz revision
      - Notes
    * - ``clk``
      - 1.149 ns (870 MHz)
@@ -29,23 +110,71 @@ Clocks
      - 10 ns
      - APB registers only
 
-The two clocks are asynchronous to each other, and you need give them no
-frequency or phase relation. They meet inside the block only in request and
-acknowledge handshakes through two-flop synchronizers. A local APB access
-takes two ``pclk`` cycles. One that reaches the core (``APPLY``, an SA command,
-a counter read) takes about six, and an SA command more while its slice is
-busy, because ``apb_pready`` stays low until the core has answered.
+One ``clk`` tree serves the top and the eight slices. Each slice balances
+its own tree, and the top balances its tree to the clock pin latency that
+the slice's Liberty view carries on its ``clk`` pin. The base views (run
+slice_route_r12) carry these latencies, rise and fall together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+   * - Slow
+     - 247.3
+     - 344.4
+   * - Typical
+     - 195.5
+     - 268.7
+   * - Fast
+     - 167.7
+     - 233.6
+
+The 900 MHz slice keeps its tree, and its views carry the figures of its own
+final database.
 
 The port budgets of the interface specification are shares of the ``clk``
 period counted from the mean clock arrival at the block's registers. Balance
-the chip's ``clk`` to the insertion delay that the block's Liberty view gives
-at its ``clk`` pin, so that the registers on both sides see the same edge. The
-block's ports are registered, with no logic between pin and flip-flop on the
-block's side.
+the chip's ``clk`` to that arrival, so that the registers on both sides see
+the same edge. Because the block has no Liberty view of its own, take the
+arrival from a timing run on its netlist and SPEF. In run top-route-15 the
+top's registers saw 812 to 932 ps (``make clock-top``).
 
-The constraints are ``constraints/rfe_top.func.sdc`` and
-``constraints/rfe_top.shift.sdc``. The functional file takes the core period
-from ``CLK_PERIOD_PS`` (1149 by default, 1111 for the ECO revision).
+In shift mode ``clk`` and ``pclk`` both run at 10 ns.
+
+APB crossing
+------------
+
+``clk`` and ``pclk`` are asynchronous to each other, and you need give them
+no frequency or phase relation. They meet inside the block only in
+four-phase request and acknowledge handshakes, each request and acknowledge
+bit through a two-flop synchronizer. The APB side holds the data beside a
+request stable until the acknowledge. Every path between the domains is
+bounded to one ``clk`` period, with no hold check between the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Request
+     - Data held by the APB side
+     - Taken on the ``clk`` side
+   * - Settings (``APPLY``, or a reload that the core asks for)
+     - ``HASH_KEY0`` to ``HASH_KEY3``, ``AGE_INTERVAL``, ``DSP_CREDITS``
+     - Into the core's shadow settings
+   * - SA command (``SA_CMD`` bit 31)
+     - SA number, write bit, ``SA_DATA_LO`` and ``SA_DATA_HI``
+     - Sent to the home slice once every slice is ready
+   * - Counter read (``COUNT[n]``)
+     - n
+     - Counter n with its pending carries
+
+A local APB access takes two ``pclk`` cycles. One that reaches the core
+(``APPLY``, an SA command, a counter read) takes about six, and an SA command
+more while its slice is busy, because ``apb_pready`` stays low until the core
+has answered. A new request waits until the previous acknowledge has fallen.
 
 Resets
 ------
@@ -152,55 +281,27 @@ on the rising edge that follows. The chains invert at every flip-flop,
 because the scan flip-flops capture their inverted output. The memories are
 not on a chain, and the two reset synchronizers are not scanned.
 
-Hand-off views
---------------
-
-The views are written from the routed databases of both levels. Routing has
-not been run, so none of the files below exists yet. The ECO revision's views
-will have the same names in its own build folder.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - View
-     - File (base revision)
-     - Notes
-   * - GDS
-     - ``build/rfe_top/final/rfe_top.gds``
-     - Slices merged in
-   * - LEF abstract
-     - ``build/rfe_top/views/rfe_top.lef``
-     - Pins, obstructions and the keep-out
-   * - Liberty
-     - ``build/rfe_top/views/rfe_top_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-     - SS (0.63 V, 100 C), TT and FF corners of the kit
-   * - Netlist
-     - ``build/rfe_top/final/rfe_top.v``
-     - Slices as instances of ``rfe_slice``
-   * - SPEF
-     - ``build/rfe_top/final/rfe_top_slow.spef`` and the other corners
-     - Top level; each slice has its own under ``build/rfe_slice/final``
-   * - SDC
-     - ``constraints/rfe_top.func.sdc``, ``constraints/rfe_top.shift.sdc``
-     - One file per mode
-
-The slice's own views (``build/rfe_slice/views/rfe_slice.lef`` and its
-Liberty per corner) are those that the top is built from. ``make slice-views``
-writes them from the placed slice. You need them only for a flat timing run.
-
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its own M8 and M9 mesh
-covers the whole outline, with its pins on M9, and must be fed from the bumps
-above it. The keep-out blocks M1 to M7 only, so the mesh passes over it.
+The block has one supply pair, ``VDD`` and ``VSS``. Its M8 and M9 mesh covers
+the whole outline, with straps of each net 1.6 um wide every 10.8 um, M8
+horizontal and M9 vertical, and its pins on M9. M7 straps at a 10.8 um pitch
+carry the supply down to the top's rows and onto the slices' M6 supply pins.
 
-The static drop limit of 3% per rail belongs to the block, measured from its
-M9 pins. It is shared out as 1% inside each slice and 2% in the top's own
-grid. The drop of the chip's grid down to the block's pins is outside it. The
-memories are taken at 3 mW for each 256x128 and 2 mW for each 256x64.
+Feed the mesh from bumps above it. Sign-off feeds it at 60 bumps of each net,
+each where an M9 strap of its net crosses an M8 strap of the same net, at
+every eighth crossing each way (86.4 um apart for each net). A bump's pad is
+taken as 16 um across along the M9 strap. ``signoff/rfe_top.bumps.toml``
+lists the points, and ``scripts/top/bumps.tcl`` derives them from the grid.
+Your bumps must land on at least these crossings, or the drop figures below
+do not hold.
+
+The static drop limit of 3% per rail belongs to the block, measured from the
+bumps. It is shared out as 1% inside each slice and 2% in the top's own grid,
+because the drops add. The drop of the chip's grid down to the bumps is
+outside it. The memories are taken at 3 mW for each 256x128 and 2 mW for each
+256x64.
 
 Known limitations
 -----------------
@@ -219,8 +320,9 @@ Known limitations
   fails integrity at the engine, and the late fragment times out alone. This
   happens for about 0.037% of such duplicates (Design review, finding S6).
 * A slice holds 256 contexts and 256 fragment entries, of which fragments can
-  take at most 224. An open datagram holds at least one entry, so at most 224
-  datagrams can be open in a slice. Fragments beyond these limits are
+  take at most 224. An open datagram holds at least one entry, so a slice can
+  hold at most 224 open datagrams at once, against the 256 reassembly contexts
+  per slice that the block is required to hold. Fragments beyond these limits are
   released at once as ``FRAG_FULL``, and the contexts and entries held by
   unfinished datagrams are freed only by ageing. Every datagram of one
   tunnel lands in one slice, so one tunnel can use up its slice's tables.
@@ -239,3 +341,15 @@ Known limitations
   with 3% of packets as datagrams of two to four fragments (``rfe_top_tb
   +test=workload``). With 10% of packets in two to four fragments the queue
   model gives 1.949 per cycle (``make queues``).
+* The flow writes no LEF abstract or Liberty view of ``rfe_top``. Take its
+  outline and pin shapes from its final DEF (``build/rfe_top/final`` and
+  ``build/rfe_top_900/final``) or its GDS, and its timing from the netlist,
+  SPEF and constraints.
+* Both levels' constraint files source ``/opt/signoff/sdc.tcl``, the sign-off
+  tool's helper that counts port delays from the mean clock arrival at the
+  registers (``at_mean_arrival``). Your timing tool needs that file, or a
+  procedure of the same name that gives a clock and reference pin.
+* The kit's extraction rules have one corner, so the same SPEF serves the
+  slow, typical and fast corners.
+* Neither revision is signed off at the top level yet. The README's status
+  table gives the figures and the open items.
