@@ -1219,9 +1219,13 @@ link to the next chain has 4 ns. The slice's timing views are written with
 between slices; each mode of the top holds ``scan_en`` itself.
 
 The top has 17 chains. Top chain j (0 to 7) starts with a strip of the south
-strip's own ``clk`` flip-flops and then runs through chain j of
-``u_slice_0`` to ``u_slice_3``, west to east. Chain 8 + j does the same with
-the north strip and ``u_slice_4`` to ``u_slice_7``. These chains end on the
+strip's own ``clk`` flip-flops and then runs through chain j of ``u_slice_4``,
+``u_slice_5``, ``u_slice_0`` and ``u_slice_1``. Chain 8 + j starts with a strip
+of the north strip's flip-flops and runs through chain j of ``u_slice_6``,
+``u_slice_7``, ``u_slice_2`` and ``u_slice_3``. Every chain so ends in the
+south row, near the scan ports on the south edge, because the link from the
+last lockup latch to the port has only the half period that the latch leaves
+it less the port's 40% budget. These chains end on the
 last slice's lockup latch and an AND with ``scan_en`` at the port, as the
 slice's chains do, so that ``scan_out`` is low and untimed in functional
 mode. Chain 16 holds the 313 ``pclk`` flip-flops, never

@@ -62,12 +62,15 @@ proc gate_scan_out {block net out_port} {
     $gate setPlacementStatus PLACED
 }
 
-# Chains 0 to 7 run through the south row, 8 to 15 through the north row
-# Each starts with a strip of the row's own flops, west to east, then passes chain j of each slice
-# in the row from west to east. It ends on the last slice's lockup latch, so it needs no latch of its own,
-# and on a gate at the port.
-foreach {first_chain row_flops slices} [list 0 $south_flops {u_slice_0 u_slice_1 u_slice_2 u_slice_3} \
-                                              8 $north_flops {u_slice_4 u_slice_5 u_slice_6 u_slice_7}] {
+# Chains 0 to 7 start with a strip of the south strip's flops, 8 to 15 with one of the north
+# strip's. Each then passes chain j of two north slices and then of the two south slices below
+# them, west to east, so that it ends in the south row beside the scan ports on the south edge.
+# It ends on the last slice's lockup latch, so it needs no latch of its own, and on a gate at the
+# port. Ended in the north row, a chain's last link crossed the die in the half period that the
+# latch leaves it, and scan_out[13] to [15] missed shift-mode setup by up to 298 ps (run
+# top-route-16).
+foreach {first_chain row_flops slices} [list 0 $south_flops {u_slice_4 u_slice_5 u_slice_0 u_slice_1} \
+                                              8 $north_flops {u_slice_6 u_slice_7 u_slice_2 u_slice_3}] {
     set strips [split_into_strips $row_flops 8]
     for {set j 0} {$j < 8} {incr j} {
         set chain [expr {$first_chain + $j}]
