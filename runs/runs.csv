@@ -113,3 +113,10 @@ top-route-16,rfe_top,detailed route (passes 0 to 20),,,,,60,,,52bdec9
 top-route-16,rfe_top,ECO stage start (own extraction),-464.65,-264474.13,-101.63,,,,,6f722a5
 top-route-16,rfe_top,ECO stage repairs (changed nets on placement estimates; 5406 new and 1645 moved or resized instances),-15.04,-78785.7,10.00,,,,,6f722a5
 slice_route_r12,rfe_slice,sign-off again with the locked limits of the RTL freeze (outline goal 29471.7 um2 passes; SIGNOFF PASS 29 passed; run without --record),6.86,,3.72,,0,10457.7,64732,52bdec9
+slice_eco_900_r1,rfe_slice,detailed route of the whole slice from its global routes (second run; first pass 16150 violations; stopped in the second pass for memory),,,,,16150,,64756,d081dcf
+top-route-17,rfe_top,placement (signal wires estimated on M2 to M7),-213.74,-399.96,21.43,,,,,2fc595f
+top-route-17,rfe_top,scan chains and link repair,-24.89,,-9.60,,,,,d081dcf
+top-route-17,rfe_top,clock tree and repair (functional),-0.02,-0.02,9.99,,,,,d081dcf
+top-route-17,rfe_top,shift-mode repair (setup at scan_out; shift mode),-163.08,-783.0,10.04,,,,,d081dcf
+top-route-17,rfe_top,global route (every net resistance-aware),-478.72,-144837.86,-44.35,451,,,,d081dcf
+top-route-17,rfe_top,probe: global route with 9119 nets over 100 um on M4 to M7 (not in the flow),-232.86,-115699.99,-47.79,86929,,,,d081dcf

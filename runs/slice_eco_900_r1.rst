@@ -136,3 +136,25 @@ Not checked
 * The revision's views. ``flow/slice/6_2_views.tcl`` reads the base
   constraints alone, so the views would carry 33.5 ps of setup uncertainty,
   not 34.5 ps.
+
+Second run: the whole slice routed again from its global routes
+---------------------------------------------------------------
+
+The round was changed (commit d081dcf) to take the wires off every signal
+net after its edits and route the slice again from its global routes, as the
+base's ECO stage does. It ran again with ``make -C eco NUM_CORES=3``. Its
+repairs were the same to the instance as before (-31.1 to +5.8 ps on
+estimates, 214 of 64,732 cells changed, SLVT 12.34%)::
+
+    ECO: 24 added, 190 resized (187 Vt swaps), 1 displaced, 0 removed instances
+    ECO: 62 nets changed
+    ECO: wires taken off all 64465 routed signal nets
+    [INFO DRT-0199]   Number of violations = 16150.
+
+The router's first pass ended with 16,150 violations in 24 minutes at
+23.6 GB, close to the base stage's 15,973 in its own first pass, which then
+reached zero in six more passes. The run was stopped in the second pass, at
+24.7 GB, so that the top's detailed route of run top-route-17 could have the
+machine's memory. The round still has no routed database, and nothing after
+it (fill, GDS, parasitics, views, sign-off) was built. On this machine it
+needs about 25 GB on its own for about an hour at three threads.

@@ -1,0 +1,143 @@
+Top route 17: wires estimated on the router's layers, and the ECO stage made to finish
+=======================================================================================
+
+The top was built again from its floorplan against the final views of slice
+run slice_route_r12, on 12 threads: ``make -C flow/top NUM_CORES=12
+5_1_groute.odb`` (placement at commit 2fc595f, the chains and later stages
+at d081dcf), then ``make -C flow/top NUM_CORES=12 DROUTE_END_ITER=20
+final``. The ECO stage's script is that of commit 29f2d73, which was
+committed while detailed routing ran (the stage reads its script when it
+starts).
+
+Changes from run top-route-16
+-----------------------------
+
+**Wire estimates.** On run top-route-16's global routes, the guides of the
+8,823 nets longer than 100 um lay 12% on M2, 21% on M3 and 67% on M4 to M7,
+about 25 ohm/um over their length, against the 16 ohm/um of the M4 to M7
+estimate that placement and the tree stages repaired on. The guides of the
+2,487 clock nets on M4 to M7 lay 62% on M6 and M7, about 15 ohm/um, against
+19 for the M5 estimate. Signals are now estimated on M2 to M7 averaged
+(24 ohm/um) and the clock on M4 to M7 (``set_layers``,
+``flow/top/tech.tcl``)::
+
+    CLK M4 14671 um   CLK M5 12867 um   CLK M6 28262 um   CLK M7 17535 um
+    SIG M2 206360 um  SIG M3 352535 um  SIG M4 465393 um  SIG M5 313672 um
+    SIG M6 195817 um  SIG M7 111361 um
+
+**Global route.** Every net is resistance-aware (``-critical_nets_percentage
+100``); on run top-route-16's tree database this alone read -320.4 ps in
+place of -410.0 ps.
+
+**Clock net names.** The tree's own buffers drove nets of the same name
+(``clk_south_3`` the instance and the net). A SPEF reader takes such a net's
+internal nodes (``clk_south_3:16``) for pins of the instance and drops them,
+with the trunks' and taps' wires: the ECO stage of run top-route-16 logged
+1,001 ``STA-1652`` warnings (``pin clk_south_3:16 not found``). The nets are
+now named ``<buffer>_net``.
+
+**Slice 3.** M7 over slice 3's east 28 um is closed to the global router, up
+to the release lane (25 um in run top-route-16, where one net still came down
+just west of the band and left 38 of the 60 routing violations).
+
+**Shift mode.** The shift stage and the ECO stage repair setup in the shift
+mode, for the chains' last links to ``scan_out``.
+
+**ECO stage.** Before its incremental global route, the stage sets every
+layer's adjustment to 0. With detailed wires on a net, the global router
+counts those wires as obstructions, and the stage's own 0.25 adjustment came
+on top, so the changed nets met overflow everywhere and the router's maze
+stage (``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``) had not
+ended after 38 minutes in run top-route-16. Vt swaps keep their wires. The
+stage also balances the ``clk`` branches again on the extracted wires with
+pad buffers (``flow/top/clock_balance.tcl``).
+
+Placement, tree and repairs
+---------------------------
+
+With the pessimistic estimate, placement closed all but two endpoints, the
+distributor's row bus (``u_distributor.steer_data[278]`` to
+``row_data[278]``, one repeater stage of 383 ps over the slice row). The
+chains stage's repair of the long links then took it to -24.9 ps. One of its
+repeaters was placed over a slice and found no site within 100 rows
+(``DPL-0036``, ``wire61463``), so the stage now legalizes with a 500-row
+limit. The tree balanced its branches to 775.8 ps (807.6 ps in run
+top-route-16)::
+
+    Slice clock pin to registers: 288.3 ps
+    Branch latency 224.1 to 775.8 ps, balanced to 775.8 ps
+    Flip-flops of east_1         744.6 to   838.1 ps
+
+After the tree and repair, functional setup was -0.02 ps and hold +9.99 ps
+(3,495 hold buffers). In shift mode, setup at ``scan_out`` went from -208.1
+to -163.1 ps on 8 endpoints, by sizing only. The chains of this run still end
+in the north row; commit 4c05b6c (not yet run) ends every chain in the south
+row.
+
+Global route
+------------
+
+.. list-table:: Global route against run top-route-16 (slow corner, estimates from the global routes)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-16
+     - top-route-17
+   * - Overflow (tracks)
+     - 398
+     - 451 (M2 191, M6 190)
+   * - Setup WNS (ps)
+     - -410.0
+     - -478.7
+   * - Setup TNS (ps)
+     - -197,035.6
+     - -144,837.9
+   * - Hold WNS (ps)
+     - -56.5
+     - -44.4
+   * - M6 and M7 usage
+     - 14.0% and 5.8%
+     - 13.0% and 5.0%
+
+The estimate no longer hides the lanes' wires, and TNS fell by a quarter, but
+the worst paths moved to the clock. The worst path is the core reset's
+distribution (``u_core_reset.reset_n`` to ``dispatch_rst_n``), whose launch
+clock arrives at 802.3 ps and its capture clock at 686.7 ps, and the next is
+``u_apb_regs.dsp_credits[0]`` to ``u_dispatch_merge.engine_ok[0]`` (848.0
+against 687.2 ps)::
+
+               802.3  802.3   clock network delay (propagated)
+               686.7 1835.7   clock network delay (propagated)
+                     -478.7   slack (VIOLATED)
+
+The tree balanced every branch to within a few ps on estimates, so the
+routed clock wires still differ from the estimate branch by branch, by up
+to about 160 ps. The ECO stage's balancing on extracted wires is the fix in
+this run. Balancing at global route, before detailed routing, is the next
+step.
+
+Probes at global route
+----------------------
+
+**Long nets on the clock's layers.** The global router gives non-leaf clock
+nets their own layer range. A probe gave every signal net longer than 100 um
+(9,119 nets) the clock's type, and so M4 to M7, on this run's tree database
+(``build/probe17/gr_promote.tcl``, not part of the flow). Setup improved from
+-478.7 to -232.9 ps (TNS -115,700.0 ps), but the overflow rose to 86,929
+tracks, 77,587 of them on M5, where the vertical lanes have no other layer
+outside the slices. The remaining worst paths again have early capture
+clocks (613.5 and 702.8 ps against 801.3 ps). A narrower set of nets, or M3
+to M7 for them, is not yet tried.
+
+**Clock balancing on routed wires.** ``balance_clock_branches`` on run
+top-route-16's routed database and its extraction found the 122 branches at
+549.9 to 897.2 ps (the south-east branches earliest), and took them to 887.5
+to 907.3 ps with 1,347 pad buffers. Setup went from -459.7 to -359.5 ps on
+those wires, TNS from -330,728.4 to -342,558.7 ps. That database's SPEF misses
+part of the trunks' wires (the net names above), so its branch figures are
+not exact.
+
+Detailed route and ECO stage
+----------------------------
+
+Not yet recorded.
