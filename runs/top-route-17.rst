@@ -137,7 +137,90 @@ those wires, TNS from -330,728.4 to -342,558.7 ps. That database's SPEF misses
 part of the trunks' wires (the net names above), so its branch figures are
 not exact.
 
-Detailed route and ECO stage
-----------------------------
+Detailed route (stopped by the kernel)
+--------------------------------------
 
-Not yet recorded.
+The detailed route ran three passes in 78 minutes::
+
+    [INFO DRT-0199]   Number of violations = 30171.
+    [INFO DRT-0199]   Number of violations = 5491.
+    [INFO DRT-0199]   Number of violations = 4565.
+
+Run top-route-16 had 31,791, 5,919 and 4,835 after the same passes. At the
+start of the fourth pass the kernel stopped the router for memory (27.4 GB
+resident), while the project's CI checks (``.ci/run`` on a clean clone, for
+the local test of commit 29f2d73) ran beside it::
+
+    Out of memory: Killed process 4794 (openroad.bin) total-vm:28098080kB, anon-rss:27416516kB
+
+The router writes its database after every pass, so the routing after the
+third pass (``droute_snapshots/drt_iter2.odb``) is kept. It has every net
+routed and 4,565 violations. The detailed route was not run again: from the
+start it takes about 95 minutes on this floorplan, more than was left of the
+session. The run has no final database, GDS or sign-off run.
+
+ECO stage on the routing after three passes
+-------------------------------------------
+
+The ECO stage (script of commit fc377f5) was run by hand on a copy of that
+routing, in a folder of its own (``build/probe17/eco_test``, with
+``PNR_DIR`` pointing there, 12 threads, ``DROUTE_END_ITER=4``). Its figures
+before and after the clock balancing rest on the extraction of wires that
+still have 4,565 violations, shorts among them. It ran twice. The first start
+stopped in a shift-mode setup repair (``GRT-0703`` in the incremental global
+route, after the repair removed a buffer); commit fc377f5 takes that repair
+out (see below). Both starts gave the same figures up to that point.
+
+.. list-table:: ECO stage, functional mode, slow corner (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - Extracted routing after three passes
+     - -603.6
+     - -286,701.1
+     - -106.9
+   * - Clock branches balanced (439 pad buffers)
+     - -541.6
+     - -182,295.3
+     - -40.8
+   * - Slew and capacitance repaired (1,194 buffers)
+     - -327.7
+     - -115,561.5
+     -
+   * - Setup repaired on the worst 30% of endpoints
+     - -45.7
+     - -95,786.3
+     -
+   * - Hold repaired (101 buffers)
+     -
+     -
+     - +10.0
+
+On the extracted wires the 123 ``clk`` branches spread from 676.2 to
+824.3 ps (the east strip's and the column's gates earliest), and the pads
+took them to 812.1 to 834.5 ps, which cut TNS by 36% and the hold miss from
+-106.9 to -40.8 ps::
+
+    ECO clock: 123 branches, 676.2 to 824.3 ps on the routed wires
+    ECO clock: 439 pad buffers, branches 812.1 to 834.5 ps
+    ECO: 683 Vt swaps keep their wires
+    ECO: 2663 new, 262 moved or resized, 7 removed instances; wires taken off 2825 nets
+
+The repairs judge changed nets on placement estimates, so the figures after
+them are not routed figures. **The incremental global route of the 2,825
+changed nets ended**, with the layer adjustments at 0, where it had not ended
+after 38 minutes in run top-route-16. The stage reached its detailed route
+15 minutes after it started (21:16 to 21:31), with the separate extraction,
+the repairs, the legalization and the incremental global route in those 15
+minutes (the log has no time stamps of its own)::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 100% to 90%
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The shift-mode figures of the stage (-1,420.5 ps at
+``u_apb_regs.apb_prdata[18]``) are not sign-off's. The shift constraints are
+read over the functional ones in the same session, and the functional port
+delays stay. The stage repairs only hold in shift mode now.

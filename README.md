@@ -38,11 +38,28 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
   not assume, and the clock branches move apart on their routed wires. The
   ECO stage ran its repairs on the routed database but its incremental
   global route did not end within the session (see the record).
+- Run top-route-17 (commits 2fc595f to fc377f5, `runs/top-route-17.rst`)
+  estimates wires on the layers that the global router gives them, names
+  the clock nets apart from their buffers (their SPEF was read with the
+  trunks' wires missing), and balances the clock branches again on the
+  extracted wires in the ECO stage. Global route read setup -478.7 ps
+  (TNS -144,838 ps, a quarter better than run top-route-16) with 451
+  tracks of overflow; the worst paths now have capture clocks 115 to
+  161 ps early. Its detailed route was stopped by the kernel for memory
+  after three passes (4,565 violations), so the run has no final
+  database and no sign-off run. The ECO stage was run on the routing
+  after those three passes (see the record).
 
 **900 MHz revision: started.** The slice's first ECO round
 (`runs/slice_eco_900_r1.rst`, `make slice-eco-900`) repaired setup at
 1.111 ns on estimates (-31.1 to +5.8 ps, 0.33% of the cells changed, SLVT
-12.34%), but its detailed route failed and nothing after it has run.
+12.34%). Its detailed route now routes the whole slice again from its
+global routes (16,150 violations after the first pass, close to the base
+stage's own), and was stopped in the second pass for memory; nothing after
+it has run. The top's round (`eco/rfe_top_900_round1.tcl`,
+`make top-eco-900`), its sign-off configuration
+(`signoff/rfe_top_900.toml`) and `make handoff` are written and have not
+run, since the base top has no closed database.
 
 | Target | Specification | Base, measured | Run, commit | 900 MHz |
 |---|---|---|---|---|
@@ -57,7 +74,7 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
 | Top IR drop | at most 2% | 2.81% VDD, 2.66% VSS (at the slices' own nodes) | top-route-15, 60206f1 | |
 | Top routing, DRC, LVS | clean | 102 router violations, 17 shorts, 7 M6.AUX.3 markers, 2 LVS shorts | top-route-15, 60206f1 | |
 | Top detailed routing | no violation | 60 router violations after 21 passes, 38 on one net inside slice 3 (no sign-off run) | top-route-16, 52bdec9 | |
-| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 398 tracks; setup -410.0 ps against -0.68 ps after the tree | top-route-16, 52bdec9 | |
+| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 451 tracks; setup -478.7 ps (TNS -144,838 ps) against -0.02 ps after the tree | top-route-17, d081dcf | |
 | SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | |
 | Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels | slice sign-off (52bdec9), top-route-15's sign-off | |
 
@@ -72,7 +89,8 @@ scan chains of both levels, simulated; the slice, signed off.
 
 **Open** (each with a row in `signoff/pending`): the top's setup and hold,
 electrical limits, clock tree, IR drop, routing, DRC and LVS; the top's ECO
-stage has not yet run in full; the 900 MHz revision and its hand-off.
+stage has not yet run in full on a clean route; the 900 MHz revision and its
+hand-off (written, not run); release 1.0.
 
 ## Commands
 
@@ -80,12 +98,14 @@ stage has not yet run in full; the 900 MHz revision and its hand-off.
 |---|---|
 | `make test` | The continuous-integration checks (the test command that `.ci/run` calls): reference model, both benches, coverage and mutation checks, slice synthesis through placement with its checks, slice views, top synthesis and floorplan with their checks |
 | `make slice-final`, `make top-final` | Each level to GDS, parasitics and (slice) hand-off views |
-| `make signoff` | Both levels to GDS, the project's own checks, then the full `signoff` run of each level |
+| `make signoff` | Both levels of both revisions to GDS, the project's own checks, then the full `signoff` run of each level and revision (the 900 MHz part not yet run) |
 | `make scan-sim-slice`, `make scan-sim-top` | Shift simulation through every chain |
 | `make xsim-slice`, `make xsim-top` | Four-state simulation after reset |
 | `make clock-slice`, `make clock-top`, `make flat-timing` | Clock tree figures and flat timing across the slice boundary |
 | `make bench-slice`, `make bench-top`, `make mutants-slice`, `make mutants-top`, `make coverage-slice`, `make coverage-top` | The function checks of `signoff`, one level at a time |
 | `make synth-window128` | The slice synthesized with a 128-bit window, for its cell count |
+| `make slice-eco-900`, `make top-eco-900` | The 900 MHz ECO round of each level on its base's final database (`eco/`) |
+| `make handoff` | Both revisions' GDS, netlists, SPEF, SDC by mode and the slice's LEF and Liberty, with a manifest, in `build/handoff/` |
 | `make -C flow/top final DROUTE_END_ITER=N TOP_ECO=skip` | The top with detailed routing ended after pass N and the ECO stage skipped |
 
 The project needs the installed `signoff` command (the sign-off checks),
