@@ -120,3 +120,8 @@ top-route-17,rfe_top,clock tree and repair (functional),-0.02,-0.02,9.99,,,,,d08
 top-route-17,rfe_top,shift-mode repair (setup at scan_out; shift mode),-163.08,-783.0,10.04,,,,,d081dcf
 top-route-17,rfe_top,global route (every net resistance-aware),-478.72,-144837.86,-44.35,451,,,,d081dcf
 top-route-17,rfe_top,probe: global route with 9119 nets over 100 um on M4 to M7 (not in the flow),-232.86,-115699.99,-47.79,86929,,,,d081dcf
+top-route-17,rfe_top,detailed route (3 passes; stopped by the kernel for memory at the 4th),,,,,4565,,,d081dcf
+top-route-17,rfe_top,ECO stage on the 3-pass routing: extraction (routing with violations),-603.55,-286701.07,-106.85,,,,,fc377f5
+top-route-17,rfe_top,ECO stage: clock branches balanced (439 pads),-541.61,-182295.27,-40.84,,,,,fc377f5
+top-route-17,rfe_top,ECO stage: repairs (changed nets on placement estimates; 2663 new and 262 moved or resized instances),-45.70,-95786.3,10.01,,,,,fc377f5
+top-route-17,rfe_top,ECO stage: detailed route over the kept wires (first pass; stopped),,,,,57132,,,fc377f5

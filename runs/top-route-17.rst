@@ -224,3 +224,31 @@ The shift-mode figures of the stage (-1,420.5 ps at
 ``u_apb_regs.apb_prdata[18]``) are not sign-off's. The shift constraints are
 read over the functional ones in the same session, and the functional port
 delays stay. The stage repairs only hold in shift mode now.
+
+The stage's detailed route over the kept wires (``DROUTE_END_ITER=4``) did
+not route only the changed nets. Its first pass took 32.6 minutes and 31.1 GB
+at its peak, and ended with more violations than the first pass of a route
+from nothing (30,171 in this run's own detailed route)::
+
+    [INFO DRT-0199]   Number of violations = 57132.
+    [INFO DRT-0267] cpu time = 05:49:41, elapsed time = 00:32:38, memory = 28087.59 (MB), peak = 31133.41 (MB)
+
+It was stopped at the start of its second pass, with no database written.
+The routing it started from still had this run's 4,565 violations, so the
+test does not show how the stage routes over clean wires. It does show that
+the stage's own route, not its global route, now bounds its time: with the
+15 minutes before it, the stage takes more than 47 minutes, against the
+issue's 40 (unmet).
+
+What was not run
+----------------
+
+* Detailed routing to its 21 passes, the ECO stage on a clean route, fill,
+  GDS, parasitics, and every sign-off check of the top. No figure of this
+  run is a sign-off figure.
+* The shift-mode figures of the ECO stage are not sign-off's (see above).
+  The shift stage's -163.1 ps at ``scan_out[10]`` is the run's last clean
+  shift figure.
+* The chains that end in the south row (commit 4c05b6c) have not run.
+* The long-net layer probe and the clock-balancing probe on run
+  top-route-16 are probes, outside the flow.
