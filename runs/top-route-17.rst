@@ -237,8 +237,8 @@ It was stopped at the start of its second pass, with no database written.
 The routing it started from still had this run's 4,565 violations, so the
 test does not show how the stage routes over clean wires. It does show that
 the stage's own route, not its global route, now bounds its time: with the
-15 minutes before it, the stage takes more than 47 minutes, against the
-issue's 40 (unmet).
+15 minutes before it, the stage takes more than 47 minutes, against a target
+of about 40 (unmet).
 
 What was not run
 ----------------
