@@ -77,10 +77,11 @@ millions of violations.
 A round first swaps LVT cells to SLVT on the failing paths, worst first. An
 SLVT cell has the LVT cell's outline and pins, so a swap needs no room.
 Sizing and buffering follow, then hold at both modes. The unchanged and
-swapped cells are locked while the new and resized ones are legalized. Only
-the nets of changed cells lose their wires and are routed again in detail,
-over the wires of all the others. Note that the resizer takes the wires off a
-swapped cell's nets too, so these are routed again as well.
+swapped cells are locked while the new and resized ones are legalized. The
+slice's round then takes the wires off every signal net and routes the slice
+again from its global routes, as the base's ECO stage does. Routed over the
+wires that stayed, its first run had 2.43 million violations in the router's
+first pass.
 
 A next round starts from the previous round's final database and SPEF: copy
 them to ``start.odb`` and ``start.spef`` of a new folder and add a script
@@ -139,7 +140,9 @@ from.
 
 By default only the changed nets are routed again, over the wires that stay.
 Note that the slice's first round failed in that way, with 2.43 million
-violations in the router's first pass. With ``ECO_ROUTE=all`` the round takes
+violations in the router's first pass, and that the base top's ECO stage,
+routed so over a route that still had violations, ended the router's first
+pass with 57,132 (run top-route-17). With ``ECO_ROUTE=all`` the round takes
 the wires off every signal net and routes the whole top from its global
 routes, which takes about as long as the base's own route (about two hours on
 12 threads in run top-route-14). ``DROUTE_END_ITER=N`` ends the detailed route
