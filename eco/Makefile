@@ -81,9 +81,10 @@ $(VIEWS)/rfe_slice.sdc: $(PROJECT_ROOT)/constraints/rfe_slice.func.sdc $(ECO_SDC
 
 # Timing views and abstract, one corner a session
 $(VIEWS)/rfe_slice.lef: $(VIEWS)/rfe_slice_slow.lib
-$(VIEWS)/rfe_slice_%.lib: $(FINAL)/rfe_slice.spef $(SLICE_DIR)/6_2_views.tcl
+$(VIEWS)/rfe_slice_%.lib: $(FINAL)/rfe_slice.spef $(SLICE_DIR)/6_2_views.tcl $(ECO_DIR)/rfe_slice_900.func.sdc
 	mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SLICE_DIR)/6_2_views.tcl \
+	VIEW_CORNER=$* VIEW_EXTRA_SDC=$(ECO_DIR)/rfe_slice_900.func.sdc \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SLICE_DIR)/6_2_views.tcl \
 	  2>&1 | tee $(BUILD)/logs/6_2_views_$*.log
 
 # The top's 900 MHz revision, built after the slice's (make top)

@@ -46,6 +46,10 @@ if {$scan_en_held != 1} {
 }
 set ::clock_tree_built 1
 read_sdc $model_sdc
+# A revision's own constraints, read after the base file (the 900 MHz revision's setup uncertainty)
+if {[info exists ::env(VIEW_EXTRA_SDC)] && $::env(VIEW_EXTRA_SDC) ne ""} {
+    read_sdc $::env(VIEW_EXTRA_SDC)
+}
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name rfe_slice_$corner $views/rfe_slice_$corner.lib

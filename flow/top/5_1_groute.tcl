@@ -1,6 +1,9 @@
 # rfe_top global route and repair
 
 source [file join [file dirname [info script]] tech.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 read_db $::env(PNR_DIR)/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -71,18 +74,85 @@ pin_access
 # top-route-9's database, routed again with it and nothing else changed, read setup -304.2 ps in
 # place of -842.9 ps, with about the same overflow (1,204 tracks against 1,131). With every net
 # taken as critical, run top-route-16's database read -320.4 ps in place of -410.0 ps.
-global_route -congestion_iterations 10 -allow_congestion -resistance_aware -critical_nets_percentage 100 \
-    -congestion_report_file $::env(PNR_DIR)/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1
+proc route_globally {report} {
+    global_route -congestion_iterations 10 -allow_congestion -resistance_aware -critical_nets_percentage 100 \
+        -congestion_report_file $report -verbose
+}
+proc report_stage {stage} {
+    puts [format "TIMING %s wns_ps %.2f tns_ps %.2f hold_ps %.2f" $stage \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+route_globally $::env(PNR_DIR)/5_1_congestion_first.rpt
+set groute_spef $::env(PNR_DIR)/5_1_groute_first.spef
+file delete $groute_spef
+estimate_parasitics -global_routing -spef_file $groute_spef
+if {![file exists $groute_spef]} {
+    error "estimate_parasitics wrote no $groute_spef"
+}
+report_stage 5_1_groute_first
+report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1 -format full_clock_expanded
 report_design_area
 
-# No repair on the global routes. repair_design on them had not ended its first pass over 80,641
-# nets after 30 minutes in runs top-route-8 and top-route-9 (both stopped there). Slew,
-# capacitance and timing are repaired in the ECO stage, on the routed and extracted database.
+# Repair on the global routes, before detailed routing
+# Run top-route-17 read -0.02 ps after the tree on its estimates and -478.7 ps on its global
+# routes, with the capturing clock branches 115 to 161 ps before the launching ones: the routed
+# clock wires move the branches apart, and the long lanes are slower than estimated. Its ECO
+# stage on routed wires balanced the branches and repaired to -45.7 ps, but then had to route the
+# whole top again in detail. Here the same repairs run on the global routes, so that detailed
+# routing routes the repaired netlist once and the ECO stage is left with the remainder.
+# repair_design on parasitics from the global routes, each change routed again incrementally,
+# had not ended its first pass after 30 minutes (runs top-route-8 and top-route-9). So the
+# global routes' parasitics are written out and read back: every net keeps them, and only the
+# nets that a repair changes are estimated from placement, as in the ECO stage. The changed
+# cells are legalized with the others locked, and the top is then routed globally again.
+set snapshot [eco_snapshot]
+estimate_parasitics -placement
+read_spef $groute_spef
+report_stage 5_1_groute_read
+check_placement -verbose
+balance_clock_branches BUFx2_ASAP7_75t_L 19.5
+report_stage 5_1_groute_clock
+with_scan_free {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+# The scan flip-flops may be sized up here, as in the ECO stage: placement and the tree keep them
+# at SDFHx1, which took 137 ps from the clock to drive the pin registers' long wires at global
+# routing (run top-route-15). A 20 ps margin is kept for the detailed routes.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_L */SDFHx3_ASAP7_75t_L */SDFHx4_ASAP7_75t_L
+    */SDFHx1_ASAP7_75t_SL */SDFHx2_ASAP7_75t_SL */SDFHx3_ASAP7_75t_SL */SDFHx4_ASAP7_75t_SL}]
+repair_timing -setup -setup_margin 20 -repair_tns 30 -sequence "sizeup,swap,buffer,vt_swap"
+report_stage 5_1_groute_setup
+repair_timing -hold -hold_margin 15
+report_stage 5_1_groute_hold
+# Shift-mode hold is left to the ECO stage: the shift constraints read over the functional ones
+# in one session keep the functional port delays (see the ECO stage), and the second global route
+# below is timed in the functional mode.
+set locked [eco_lock_old $snapshot]
+detailed_placement
+eco_unlock $locked
+check_placement -verbose
+lassign $snapshot snapshot_insts
+set new_insts 0
+set changed_insts 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot_insts $name]} {
+        incr new_insts
+    } elseif {[lindex [dict get $snapshot_insts $name] 1] ne [[$inst getMaster] getName]
+              || [lindex [dict get $snapshot_insts $name] 0] ne [$inst getLocation]} {
+        incr changed_insts
+    }
+}
+puts "GROUTE repair: $new_insts new, $changed_insts moved or resized instances"
+
+# Route the repaired top globally again, whole, as the first time
+route_globally $::env(PNR_DIR)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_groute
+report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_design_area
+
 check_placement -verbose
 global_connect
 write_db $::env(PNR_DIR)/5_1_groute.odb
