@@ -23,6 +23,7 @@ CLK_PERIOD := 1111
 export PROJECT_ROOT FLOW_HOME BUILD NUM_CORES SLICE_DONT_USE CLK_PERIOD
 
 ROUND        := $(ECO_DIR)/rfe_slice_900_round1.tcl
+ROUND2       := $(ECO_DIR)/rfe_slice_900_round2.tcl
 ECO_SDC      := $(ECO_DIR)/rfe_slice_900.func.sdc
 FINAL        := $(BUILD)/final
 VIEWS        := $(BUILD)/views
@@ -51,9 +52,15 @@ $(BUILD)/start.spef: $(BASE)/final/rfe_slice.spef
 $(BUILD)/5_2_eco.odb: $(BUILD)/start.odb $(BUILD)/start.spef $(ROUND) $(ECO_SDC)
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(ROUND) 2>&1 | tee $(BUILD)/logs/eco_round1.log
 
-# Fill, final database, netlist and parasitics with the base's own stage scripts
-$(FINAL)/rfe_slice.odb: $(BUILD)/5_2_eco.odb
+# Fill with the base's own stage script
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_2_eco.odb
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SLICE_DIR)/5_3_fill.tcl 2>&1 | tee $(BUILD)/logs/5_3_fill.log
+
+# Round 2: Vt swaps in place on the filled database, then the final database, netlist and DEF
+$(FINAL)/rfe_slice.odb: $(BUILD)/5_3_fill.odb $(ROUND2) $(ECO_SDC)
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(ROUND2) 2>&1 | tee $(BUILD)/logs/eco_round2.log
+
+# Parasitics with the base's own stage script
 
 $(FINAL)/rfe_slice.spef: $(FINAL)/rfe_slice.odb
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SLICE_DIR)/6_1_extract.tcl 2>&1 | tee $(BUILD)/logs/6_1_extract.log

@@ -36,9 +36,13 @@ This builds everything in ``build/rfe_slice_900/``:
    * - Round 1
      - ``eco/rfe_slice_900_round1.tcl``
      - ``5_2_eco.odb``, ``logs/eco_round1.log``, ``reports/eco_round1_*``
-   * - Fill, final database and netlist
+   * - Fill
      - ``flow/slice/5_3_fill.tcl``
-     - ``final/rfe_slice.odb``, ``.def``, ``.v``, ``.pg.v``
+     - ``5_3_fill.odb``
+   * - Round 2: Vt swaps in place on the routed, filled database, with round 1's extraction;
+       nothing is routed
+     - ``eco/rfe_slice_900_round2.tcl``
+     - ``final/rfe_slice.odb``, ``.def``, ``.v``, ``.pg.v``, ``logs/eco_round2.log``
    * - Parasitics
      - ``flow/slice/6_1_extract.tcl``
      - ``final/rfe_slice.spef``
@@ -50,8 +54,9 @@ This builds everything in ``build/rfe_slice_900/``:
      - ``views/rfe_slice.lef``, ``views/rfe_slice_{slow,typical,fast}.lib``
 
 The base's stage scripts run on the revision's folder through ``BUILD``, and
-``CLK_PERIOD=1111`` is set for every step. The round uses two threads
-(``NUM_CORES``). Its detailed route is the longest step.
+``CLK_PERIOD=1111`` is set for every step. The rounds use two threads unless
+``NUM_CORES`` is given. Round 1's detailed route is the longest step: 66
+minutes on 8 threads, peak 26.9 GB (run slice_eco_900_r2).
 
 The round reports WNS, TNS and hold at the slow and fast corners before and
 after, in both modes, in lines that begin with ``TIMING``. Its ``ECO:`` lines
@@ -83,9 +88,14 @@ again from its global routes, as the base's ECO stage does. Routed over the
 wires that stayed, its first run had 2.43 million violations in the router's
 first pass.
 
-A next round starts from the previous round's final database and SPEF: copy
-them to ``start.odb`` and ``start.spef`` of a new folder and add a script
-``rfe_slice_900_roundN.tcl``.
+Round 2 (``rfe_slice_900_round2.tcl``) is of another kind: it only swaps
+cells between LVT and SLVT in place on round 1's routed and filled
+database, timed on round 1's extraction of the same wires, so it routes
+nothing and takes minutes. It stops with an error on any other change. In
+run slice_eco_900_r2 it took round 1's routed -2.7 ps to +5.6 ps with 7
+swaps (``runs/slice_eco_900_r2.rst``). A round that resizes or buffers
+would start from the previous round's final database and SPEF as round 1
+does from the base's.
 The 3% counts against the signed-off base, over all rounds together.
 
 The top's round

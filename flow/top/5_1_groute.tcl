@@ -83,11 +83,34 @@ proc report_stage {stage} {
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 route_globally $::env(PNR_DIR)/5_1_congestion_first.rpt
+# With the corners slow and fast that tech.tcl defines when TOP_CORNERS is set,
+# estimate_parasitics writes one file a corner, named with the corner after the given root
 set groute_spef $::env(PNR_DIR)/5_1_groute_first.spef
-file delete $groute_spef
+if {[info exists ::env(TOP_CORNERS)]} {
+    set groute_spefs {}
+    foreach name {slow fast} {
+        lappend groute_spefs $name [file rootname $groute_spef]_$name.spef
+    }
+} else {
+    set groute_spefs [list "" $groute_spef]
+}
+foreach {name file} $groute_spefs {
+    file delete $file
+}
 estimate_parasitics -global_routing -spef_file $groute_spef
-if {![file exists $groute_spef]} {
-    error "estimate_parasitics wrote no $groute_spef"
+write_db $::env(PNR_DIR)/5_1_groute_first.odb
+proc read_groute_spefs {} {
+    global groute_spefs
+    foreach {name file} $groute_spefs {
+        if {![file exists $file]} {
+            error "estimate_parasitics wrote no $file"
+        }
+        if {$name eq ""} {
+            read_spef $file
+        } else {
+            read_spef -corner $name $file
+        }
+    }
 }
 report_stage 5_1_groute_first
 report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1 -format full_clock_expanded
@@ -107,7 +130,7 @@ report_design_area
 # cells are legalized with the others locked, and the top is then routed globally again.
 set snapshot [eco_snapshot]
 estimate_parasitics -placement
-read_spef $groute_spef
+read_groute_spefs
 report_stage 5_1_groute_read
 check_placement -verbose
 balance_clock_branches BUFx2_ASAP7_75t_L 19.5
