@@ -7,7 +7,7 @@
 # nothing; the timer reads round 1's extraction of the same wires throughout.
 
 source $::env(PROJECT_ROOT)/flow/slice/setup.tcl
-source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_wires.tcl
 
 load_stage 5_3_fill
 set ::clock_tree_built 1
