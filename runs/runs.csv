@@ -125,3 +125,14 @@ top-route-17,rfe_top,ECO stage on the 3-pass routing: extraction (routing with v
 top-route-17,rfe_top,ECO stage: clock branches balanced (439 pads),-541.61,-182295.27,-40.84,,,,,fc377f5
 top-route-17,rfe_top,ECO stage: repairs (changed nets on placement estimates; 2663 new and 262 moved or resized instances),-45.70,-95786.3,10.01,,,,,fc377f5
 top-route-17,rfe_top,ECO stage: detailed route over the kept wires (first pass; stopped),,,,,57132,,,fc377f5
+slice_route_r12,rfe_slice,rebuilt on an empty build folder (make -C flow/slice final views NUM_CORES=12): ECO stage figures equal to the record's,6.9,0.0,2.5,,0,,64732,5bb1850
+slice_eco_900_r2,rfe_slice,round 1 again: detailed route of the whole slice from its global routes (5 passes; 66 min on 8 threads; peak 26.9 GB) and its extraction,-2.7,-2.7,2.0,,0,,64756,5bb1850
+slice_eco_900_r2,rfe_slice,round 2: 13 Vt swaps in place on the routed and filled database (nothing routed; SLVT 12.36%),3.3,0.0,2.0,,0,,64756,c8b9174
+top-route-18,rfe_top,placement (same inputs as top-route-17),-213.74,-399.96,21.43,,,,,5bb1850
+top-route-18,rfe_top,scan chains ending in the south row,-24.89,,-9.60,,,,,5bb1850
+top-route-18,rfe_top,clock tree and repair (functional),-0.03,-0.03,9.97,,,,,5bb1850
+top-route-18,rfe_top,shift mode before the shift stage's repair (setup at scan_out),127.07,,,,,,,5bb1850
+top-route-18,rfe_top,first global route (router's own estimate),-534.72,-145754.21,-44.10,447,,,,90bad55
+top-route-18,rfe_top,first global route's parasitics read back from SPEF,-527.64,-107619.02,-38.83,447,,,,90bad55
+top-route-18,rfe_top,clock branches balanced on the global routes (185 pads),-514.36,-106223.41,-16.90,,,,,90bad55
+top-route-18,rfe_top,repair on the global routes (3156 new and 1249 moved or resized instances),-14.61,-106.03,15.00,,,,,90bad55

@@ -13,6 +13,10 @@ synth = "build/rfe_slice/synth/rfe_slice.v"
 odb = "$odb"
 gds = "$gds"
 
+# The workload that gives the power runs clk at the revision's period
+[power]
+workload = "test=one_sa +period_ns=1.111"
+
 # The base constraints at 1111 ps, then the setup uncertainty of 34.5 ps
 [[mode]]
 name = "func"

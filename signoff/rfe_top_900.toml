@@ -16,6 +16,10 @@ synth = "build/rfe_top/final/rfe_top.v"
 odb = "$odb"
 gds = "$gds"
 
+# The workload that gives the power runs clk at the revision's period
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # The base constraints at 1111 ps, then the setup uncertainty of 34.5 ps
 [[mode]]
 name = "func"

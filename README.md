@@ -26,46 +26,38 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
 
 - `rfe_slice`: SIGNOFF PASS, 29 passed, on the final database of run
   slice_route_r12, with the locked limits of the RTL freeze (outline goal
-  included), commit 52bdec9.
+  included), commit 52bdec9. On an empty build folder the slice was built
+  again (commit 5bb1850) and gave the same stage figures to the 0.1 ps
+  (`runs/slice_eco_900_r2.rst`); its sign-off was not run again.
 - `rfe_top`: the last full sign-off run, of run top-route-15, ends in
   SIGNOFF OPEN (21 passed); every miss stands in `signoff/pending` with its
-  figure and cause. Run top-route-16 (commit 52bdec9, `runs/top-route-16.rst`)
-  moved the `clk` pin to the middle of the west edge (tree balanced to
-  807.6 ps, from 935.7) and kept the south row's lanes off slice 3; its
-  detailed routing ended with 60 violations (102 before), 38 of them on one
-  net still inside slice 3. It has no sign-off run. Its global route read
-  setup -410.0 ps: the long lanes run on M2 and M3, which the estimates do
-  not assume, and the clock branches move apart on their routed wires. The
-  ECO stage ran its repairs on the routed database but its incremental
-  global route did not end within the session (see the record).
-- Run top-route-17 (commits 2fc595f to fc377f5, `runs/top-route-17.rst`)
-  estimates wires on the layers that the global router gives them, names
-  the clock nets apart from their buffers (their SPEF was read with the
-  trunks' wires missing), and balances the clock branches again on the
-  extracted wires in the ECO stage. Global route read setup -478.7 ps
-  (TNS -144,838 ps, a quarter better than run top-route-16) with 451
-  tracks of overflow; the worst paths now have capture clocks 115 to
-  161 ps early. Its detailed route was stopped by the kernel for memory
-  after three passes (4,565 violations), so the run has no final
-  database and no sign-off run. The ECO stage was run on the routing
-  after those three passes (see the record).
+  figure and cause. Later runs have no sign-off run:
+  top-route-16 (`clk` pin at the middle of the west edge, 60 router
+  violations), top-route-17 (wires estimated on the router's layers; global
+  route -478.7 ps with 451 tracks of overflow; routing stopped after three
+  passes) and top-route-18 (`runs/top-route-18.rst`), which ends every scan
+  chain in the south row (shift-mode setup at `scan_out` +127.1 ps on
+  estimates before repair, against -208.1 ps) and repairs on the global
+  routes before detailed routing: from -534.7 ps at its first global route
+  (447 tracks of overflow), clock balancing and repair on those routes'
+  parasitics read -14.6 ps and hold +15.0 ps (commit 90bad55).
+  TOP18_GR2 Its detailed routing, ECO stage and sign-off have not run.
 
-**900 MHz revision: started.** The slice's first ECO round
-(`runs/slice_eco_900_r1.rst`, `make slice-eco-900`) repaired setup at
-1.111 ns on estimates (-31.1 to +5.8 ps, 0.33% of the cells changed, SLVT
-12.34%). Its detailed route now routes the whole slice again from its
-global routes (16,150 violations after the first pass, close to the base
-stage's own), and was stopped in the second pass for memory; nothing after
-it has run. The top's round (`eco/rfe_top_900_round1.tcl`,
-`make top-eco-900`), its sign-off configuration
-(`signoff/rfe_top_900.toml`) and `make handoff` are written and have not
-run, since the base top has no closed database.
+**900 MHz revision: the slice is routed and under sign-off, the top not
+started.** The slice's round 1 (`make slice-eco-900`) repaired setup at
+1.111 ns and routed the whole slice again (0 violations), ending at
+-2.7 ps on its extraction; round 2 swapped 13 cells from LVT to SLVT in
+place, with no wire touched, to +3.3 ps (SLVT 12.36%, 227 of 64,732 cells
+changed at most, 0.35%; `runs/slice_eco_900_r2.rst`). SLICE900_SIGNOFF
+The top's round (`eco/rfe_top_900_round1.tcl`, `make top-eco-900`), its
+sign-off configuration (`signoff/rfe_top_900.toml`) and `make handoff` are
+written and have not run, since the base top has no closed database.
 
 | Target | Specification | Base, measured | Run, commit | 900 MHz |
 |---|---|---|---|---|
 | Throughput | 2 descriptors per cycle (at least 1.995) | 2.0000 | `rfe_top_tb +test=workload` in top-route-15's sign-off (RTL of 2a1fdd0) | not started |
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency`, same run | not started |
-| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | round 1: -31.1 ps at 1.111 ns before, +5.8 ps on estimates after, not routed (slice_eco_900_r1) |
+| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | SLICE900_TIMING |
 | Slice clock tree | sign-off limits | passes; skew 66.5 ps, insertion 291.1 to 357.6 ps | slice_route_r12, ec01377 | |
 | Slice IR drop | at most 1% | passes | slice_route_r12, ec01377 | |
 | Slice outline | 145.152 x 203.040 um at 53% of the frozen netlist | 29,471.7 um2 (goal passes); 58.7% after the tree, repairs and ECO (information) | slice_route_r12, ec01377 | frozen |
@@ -74,8 +66,8 @@ run, since the base top has no closed database.
 | Top IR drop | at most 2% | 2.81% VDD, 2.66% VSS (at the slices' own nodes) | top-route-15, 60206f1 | |
 | Top routing, DRC, LVS | clean | 102 router violations, 17 shorts, 7 M6.AUX.3 markers, 2 LVS shorts | top-route-15, 60206f1 | |
 | Top detailed routing | no violation | 60 router violations after 21 passes, 38 on one net inside slice 3 (no sign-off run) | top-route-16, 52bdec9 | |
-| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 451 tracks; setup -478.7 ps (TNS -144,838 ps) against -0.02 ps after the tree | top-route-17, d081dcf | |
-| SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | |
+| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 447 tracks; setup -534.7 ps (TNS -145,754 ps) against -0.03 ps after the tree; -14.6 ps after repair on the global routes, before the second global route TOP18_TABLE | top-route-18, 90bad55 | |
+| SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | slice 12.4% (slice_eco_900_r2, c8b9174) |
 | Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels | slice sign-off (52bdec9), top-route-15's sign-off | |
 
 Figures come from the run and commit in the row; `runs/runs.csv` lists
@@ -89,8 +81,9 @@ scan chains of both levels, simulated; the slice, signed off.
 
 **Open** (each with a row in `signoff/pending`): the top's setup and hold,
 electrical limits, clock tree, IR drop, routing, DRC and LVS; the top's ECO
-stage has not yet run in full on a clean route; the 900 MHz revision and its
-hand-off (written, not run); release 1.0.
+stage has not yet run in full on a clean route; the 900 MHz revision (the
+slice routed, its sign-off as in the status above; the top not started) and
+its hand-off (written, not run); release 1.0.
 
 ## Commands
 
@@ -98,13 +91,13 @@ hand-off (written, not run); release 1.0.
 |---|---|
 | `make test` | The continuous-integration checks (the test command that `.ci/run` calls): reference model, both benches, coverage and mutation checks, slice synthesis through placement with its checks, slice views, top synthesis and floorplan with their checks |
 | `make slice-final`, `make top-final` | Each level to GDS, parasitics and (slice) hand-off views |
-| `make signoff` | Both levels of both revisions to GDS, the project's own checks, then the full `signoff` run of each level and revision (the 900 MHz part not yet run) |
+| `make signoff` | Both levels of both revisions to GDS, the project's own checks, then the full `signoff` run of each level and revision (never run whole: the top has no closed database) |
 | `make scan-sim-slice`, `make scan-sim-top` | Shift simulation through every chain |
 | `make xsim-slice`, `make xsim-top` | Four-state simulation after reset |
 | `make clock-slice`, `make clock-top`, `make flat-timing` | Clock tree figures and flat timing across the slice boundary |
 | `make bench-slice`, `make bench-top`, `make mutants-slice`, `make mutants-top`, `make coverage-slice`, `make coverage-top` | The function checks of `signoff`, one level at a time |
 | `make synth-window128` | The slice synthesized with a 128-bit window, for its cell count |
-| `make slice-eco-900`, `make top-eco-900` | The 900 MHz ECO round of each level on its base's final database (`eco/`) |
+| `make slice-eco-900`, `make top-eco-900` | The 900 MHz ECO rounds of each level on its base's final database (`eco/`; the slice's two rounds, the top's one) |
 | `make handoff` | Both revisions' GDS, netlists, SPEF, SDC by mode and the slice's LEF and Liberty, with a manifest, in `build/handoff/` |
 | `make -C flow/top final DROUTE_END_ITER=N TOP_ECO=skip` | The top with detailed routing ended after pass N and the ECO stage skipped |
 
