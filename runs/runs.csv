@@ -136,3 +136,5 @@ top-route-18,rfe_top,first global route (router's own estimate),-534.72,-145754.
 top-route-18,rfe_top,first global route's parasitics read back from SPEF,-527.64,-107619.02,-38.83,447,,,,90bad55
 top-route-18,rfe_top,clock branches balanced on the global routes (185 pads),-514.36,-106223.41,-16.90,,,,,90bad55
 top-route-18,rfe_top,repair on the global routes (3156 new and 1249 moved or resized instances),-14.61,-106.03,15.00,,,,,90bad55
+slice_eco_900_r2,rfe_slice,sign-off of round 2 (SIGNOFF FAIL 27 passed; power and IR then passed in their own run with the workload at 1.111 ns; record missing),3.33,,4.43,,0,10460,64756,c8b9174
+top-route-18,rfe_top,second global route of the repaired top,-253.79,-57777.43,-12.41,491,,,,90bad55

@@ -106,3 +106,35 @@ Not checked
 
 * The typical corner, in either round.
 * The shift mode after round 2, in the round's own session (see above).
+
+Sign-off
+--------
+
+``signoff run signoff/rfe_slice_900.toml -j 6 --out build/signoff/rfe_slice_900``
+on the final database of round 2 (commit c8b9174), beside the top's
+global-route stage::
+
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  lvs          7 of 7 items passed, 713 s
+    PASS  slack        36 of 36 items passed, 1548 s
+    FAIL  power        2 of 3 items passed, 1929 s
+            fail period/clk: the workload test=one_sa runs clk at 1.149 ns, and the mode func signs it off at 1.111 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 1929 s
+    PASS  frozen       5 of 5 items passed, 2721 s
+    PASS  drc          3 of 3 items passed, 2955 s
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rfe_slice_900: run once with --record, and commit it
+    figures: ... period_ns=1.111 setup_slack_ns=0.003328 hold_slack_ns=0.004429 ... eco_changed_pct=0.35222
+    SIGNOFF FAIL rfe_slice_900 (not signed off): 27 passed; failed: power, ir, record; not applicable: antenna, rebuilt, levels, faults
+
+The configuration now gives the workload the revision's period
+(``[power] workload = "test=one_sa +period_ns=1.111"``, commit d301fc9), and
+the two items passed in a run of their own (``--only power,ir -j 4 --out
+build/signoff/rfe_slice_900.power``)::
+
+    PASS  power        3 of 3 items passed, 775 s
+    PASS  ir           2 of 2 items passed, 1085 s
+
+A whole run with ``--record`` on this configuration has not been made, so
+the revision is not signed off.

@@ -5,7 +5,7 @@ On a machine whose build folder started empty, the slice was built again
 (run slice_route_r12's flow, same figures, ``runs/slice_eco_900_r2.rst``) and
 the top from synthesis against its final views, on 12 threads:
 ``make -C flow/top final NUM_CORES=12 DROUTE_END_ITER=20`` (commit 5bb1850
-through the tree stages; the global-route stage as in the section below).
+through the tree stages, the global-route stage at commit 90bad55).
 The slice's 900 MHz round 1 ran beside the top's placement and tree stages
 on 8 threads.
 
@@ -107,14 +107,31 @@ setup repair's first line, at
 ``u_release_merge.g_slice[2].u_buffer.data[78]``); which of its changes did
 most was not read.
 
-GROUTE2_SECTION
+The second global route, whole, of the repaired top (20 min 40 s) left 491
+tracks of overflow and read::
+
+    TIMING 5_1_groute wns_ps -253.79 tns_ps -57777.43 hold_ps -12.41
+
+Against run top-route-17's global route (-478.7 ps, TNS -144,838 ps, hold
+-44.4 ps), setup is 225 ps better and TNS 60% smaller, but still 239 ps
+from what the repair read on its parasitics (-14.6 ps): the target of about
+30 ps is not met, and overflow is 491 tracks, not zero. Two causes stand
+out and were not separated: the read-back parasitics' optimism (above), and
+the changed nets judged on placement estimates. The worst paths now start
+at ``u_apb_regs.dsp_credits[0]`` and ``[5]`` and end in the dispatch merge
+(``engine_ok[0]`` -253.8 ps, ``engine_ok[1]`` -236.8 ps,
+``engine_credit[13]`` -222.0 ps); their paths were not read further.
+
+The stage wrote ``5_1_groute.odb``; detailed routing was started by make and
+stopped at once, for the end of the session.
+
 
 What was not run
 ----------------
 
 Detailed routing, the ECO stage, fill, GDS and sign-off of this run did not
-run in this session. The first global route took 31 min 50 s and 33 min 39 s
-in two starts of the stage that stopped after it, each on an error of the
+run. The first global route also took 31 min 50 s and 33 min 39 s in two
+earlier starts of the stage that stopped after it, each on an error of the
 new code: the SPEF of several corners is written as one file a corner
 (``5_1_groute_first_slow.spef`` and ``_fast.spef``), and ``sta::corners`` is
 no command of this OpenSTA. Both were fixed; each cost a whole global route.

@@ -40,15 +40,23 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
   estimates before repair, against -208.1 ps) and repairs on the global
   routes before detailed routing: from -534.7 ps at its first global route
   (447 tracks of overflow), clock balancing and repair on those routes'
-  parasitics read -14.6 ps and hold +15.0 ps (commit 90bad55).
-  TOP18_GR2 Its detailed routing, ECO stage and sign-off have not run.
+  parasitics read -14.6 ps and hold +15.0 ps, and the second global route
+  -253.8 ps (TNS -57,777 ps, a 60% cut) with 491 tracks of overflow
+  (commit 90bad55). Its detailed routing, ECO stage and sign-off have not
+  run.
 
-**900 MHz revision: the slice is routed and under sign-off, the top not
-started.** The slice's round 1 (`make slice-eco-900`) repaired setup at
+**900 MHz revision: the slice is routed and each check has passed in one of
+two sign-off runs, with no recorded run yet; the top not started.** The slice's round 1 (`make slice-eco-900`) repaired setup at
 1.111 ns and routed the whole slice again (0 violations), ending at
 -2.7 ps on its extraction; round 2 swapped 13 cells from LVT to SLVT in
 place, with no wire touched, to +3.3 ps (SLVT 12.36%, 227 of 64,732 cells
-changed at most, 0.35%; `runs/slice_eco_900_r2.rst`). SLICE900_SIGNOFF
+changed at most, 0.35%; `runs/slice_eco_900_r2.rst`). Its sign-off run (`signoff run signoff/rfe_slice_900.toml -j 6`, commit
+c8b9174) ended SIGNOFF FAIL with 27 passed (setup +3.3 ps and hold +4.4 ps
+at 1.111 ns, LVS, DRC, equivalence, frozen, goals with 0.35% of the cells
+changed); power and IR failed because the workload ran at the base period,
+and passed in a run of their own once the configuration gave it 1.111 ns
+(`--only power,ir`, commit d301fc9); `record` fails until a whole run with
+`--record` is committed. So the slice's revision is not signed off yet.
 The top's round (`eco/rfe_top_900_round1.tcl`, `make top-eco-900`), its
 sign-off configuration (`signoff/rfe_top_900.toml`) and `make handoff` are
 written and have not run, since the base top has no closed database.
@@ -57,7 +65,7 @@ written and have not run, since the base top has no closed database.
 |---|---|---|---|---|
 | Throughput | 2 descriptors per cycle (at least 1.995) | 2.0000 | `rfe_top_tb +test=workload` in top-route-15's sign-off (RTL of 2a1fdd0) | not started |
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency`, same run | not started |
-| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | SLICE900_TIMING |
+| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | setup and hold pass in sign-off at 1.111 ns (36 of 36 items) after rounds 1 and 2 (slice_eco_900_r2, c8b9174) |
 | Slice clock tree | sign-off limits | passes; skew 66.5 ps, insertion 291.1 to 357.6 ps | slice_route_r12, ec01377 | |
 | Slice IR drop | at most 1% | passes | slice_route_r12, ec01377 | |
 | Slice outline | 145.152 x 203.040 um at 53% of the frozen netlist | 29,471.7 um2 (goal passes); 58.7% after the tree, repairs and ECO (information) | slice_route_r12, ec01377 | frozen |
@@ -66,7 +74,7 @@ written and have not run, since the base top has no closed database.
 | Top IR drop | at most 2% | 2.81% VDD, 2.66% VSS (at the slices' own nodes) | top-route-15, 60206f1 | |
 | Top routing, DRC, LVS | clean | 102 router violations, 17 shorts, 7 M6.AUX.3 markers, 2 LVS shorts | top-route-15, 60206f1 | |
 | Top detailed routing | no violation | 60 router violations after 21 passes, 38 on one net inside slice 3 (no sign-off run) | top-route-16, 52bdec9 | |
-| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 447 tracks; setup -534.7 ps (TNS -145,754 ps) against -0.03 ps after the tree; -14.6 ps after repair on the global routes, before the second global route TOP18_TABLE | top-route-18, 90bad55 | |
+| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 491 tracks; setup -253.8 ps (TNS -57,777 ps) after repair on the first global route (-534.7 ps there) against -0.03 ps after the tree | top-route-18, 90bad55 | |
 | SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | slice 12.4% (slice_eco_900_r2, c8b9174) |
 | Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels | slice sign-off (52bdec9), top-route-15's sign-off | |
 
