@@ -119,8 +119,9 @@ set_max_delay $clk_period -from [get_ports presetn] -to [get_cells {u_apb_reset.
 set_false_path -hold -from [get_ports presetn]
 
 # Clock domain crossing
-# clk and pclk meet only in request and acknowledge handshakes through two-flop synchronizers,
-# and the data beside each request is held until it is acknowledged. Bound every path between
+# clk and pclk meet only in the handshake's levels through two-flop synchronizers and in the APB
+# reset's copy on clk (u_apb_reset_core, cleared from u_apb_reset), and the data beside each
+# request is held until it is acknowledged. Bound every path between
 # the domains to one core period, so the held data settles well before the synchronized
 # request, and drop hold between the unrelated clocks.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

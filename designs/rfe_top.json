@@ -25,6 +25,7 @@
     "rtl/top/rfe_ingress.sv",
     "rtl/top/rfe_lane_arbiter.sv",
     "rtl/top/rfe_release_merge.sv",
+    "rtl/top/rfe_sync2_busy.sv",
     "rtl/top/rfe_top.sv"
   ],
   "inc": [],
@@ -67,7 +68,8 @@
       "+test=credits",
       "+test=fragments",
       "+test=window",
-      "+test=cases"
+      "+test=cases",
+      "+test=pclk_late,apb_reset_command +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

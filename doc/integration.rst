@@ -174,7 +174,8 @@ bounded to one ``clk`` period, with no hold check between the clocks.
 A local APB access takes two ``pclk`` cycles. One that reaches the core
 (``APPLY``, an SA command, a counter read) takes about six, and an SA command
 more while its slice is busy, because ``apb_pready`` stays low until the core
-has answered. A new request waits until the previous acknowledge has fallen.
+has answered. A new request waits until the previous acknowledge has fallen
+and the core is idle.
 
 Resets
 ------
@@ -190,7 +191,10 @@ transfer in those cycles is lost with the reset.
 
 After a core reset the core asks the APB side for its settings again, and its
 ports open only once it has them. Release ``presetn`` and run ``pclk`` no
-later than ``rst_n``, or the core stays closed until they come. With the APB
+later than ``rst_n``, or the core stays closed until they come. The core takes
+its settings only from an APB side that has been reset on ``pclk`` edges, so
+``pclk`` must run while ``presetn`` is low (the synchronizer holds the APB side
+in reset for two ``pclk`` edges after ``presetn`` rises in any case). With the APB
 side idle, the ports open 3 to 5 cycles after the last slice ends its sweep.
 
 The decryption engines are in the ``rst_n`` domain. Reset them with the block

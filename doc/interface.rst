@@ -57,7 +57,12 @@ Core reset alone
 APB reset alone
   The registers return to their defaults and a command in flight is abandoned
   on the APB side. A command that has already reached the core completes
-  there, and its result is dropped. The core keeps the settings that it last
+  there, and its result is dropped. The APB side raises no new request until
+  the core has finished it, so an access that must reach the core holds
+  ``apb_pready`` low meanwhile, up to the end of the sweep and the slice's
+  answer for an SA command. The core takes no request while ``presetn`` is
+  low, or before ``pclk`` has run with it low, and for two ``clk`` cycles after
+  the APB side leaves reset. The core keeps the settings that it last
   took. ``apb_pready`` is low while ``presetn`` is asserted and for the two
   cycles of the synchronizer after it.
 
@@ -117,13 +122,13 @@ pulse returns exactly one credit.
 
 Dispatch credits
   The block loads each engine's counter from ``DSP_CREDITS`` when the core
-  sweep ends. An engine returns a credit only for a descriptor that it has
+  is ready, that is once the sweep has ended and the core has its settings. An engine returns a credit only for a descriptor that it has
   consumed, never at reset. A pulse on ``dsp*_credit`` during the core reset
   or the sweep is ignored.
 
 Completion credits
   Each completion port has a queue of ``CPL_PORT_DEPTH`` = 8 entries. When the
-  core sweep ends the block returns 8 pulses on each ``cpl*_credit``, one per
+  core is ready the block returns 8 pulses on each ``cpl*_credit``, one per
   cycle, and then one for each completion that it takes from the queue. An
   engine's counter is zero while it is in reset. The engines must leave reset
   within 256 cycles of the block, which is the sweep's length.
@@ -420,7 +425,7 @@ address completes with ``apb_pslverr`` high and reads zero.
      - ``DSP_CREDITS``
      - RW
      - 16
-     - Bits 7:0: dispatch credits of each engine, loaded when the core sweep ends
+     - Bits 7:0: dispatch credits of each engine, loaded when the core is ready
    * - 0x028
      - ``APPLY``
      - WO

@@ -1189,9 +1189,27 @@ acknowledge a core reset lost is carried out after the sweep and acknowledged
 like one that reached the core before the reset, so firmware never waits on it
 for ever.
 
+Each acknowledge answers only the request that raised it. The core holds a
+registered ``busy`` level from the cycle it takes a request until it is idle
+again, and the APB side raises a request only while both ``busy`` and ``ack``
+read low on ``pclk``. The synchronizer of ``busy`` reads busy while the APB
+side is in reset, so after an APB reset the APB side waits for the abandoned
+command to finish. The core, in turn, takes no request while the APB side is
+in reset: ``u_apb_reset_core`` carries the APB side's synchronized reset to
+``clk``, asserted with it and released two ``clk`` edges later, and one more
+register takes it to the core side's request logic at a single edge. The APB
+side's flip-flops reset only on ``pclk`` edges, so before ``pclk`` has run
+with ``presetn`` low they hold no valid request, and the core waits. This copy
+closes no port.
+
 The top-level testbench resets each domain alone in mid-traffic and makes an
 access in the first cycle after each reset ends (``rfe_top_tb
-+test=core_reset`` and ``+test=apb_reset``).
++test=core_reset`` and ``+test=apb_reset``). It also resets the APB side
+inside the sweep while an install waits in the core, followed by an install, an
+SA read, a counter read and ``APPLY`` (``+test=apb_reset_command``), and holds
+``pclk`` stopped and ``presetn`` low from power-up while ``rst_n`` is released
+(``+test=pclk_late``). These two run in one simulation from an all-ones
+start.
 
 Scan
 ----

@@ -195,3 +195,30 @@ repeated with the new checks. The top's survivors on the current RTL:
      - No visible effect: ``owner`` is read only while locked, and every lock loads the same lane
    * - ``command_wait`` compare stuck at 1
      - No visible effect: the compare holds wherever that branch is reached
+
+APB crossing after a reset of either side
+-----------------------------------------
+
+The register block's crossing now waits on a ``busy`` level from the core and
+takes no request while the APB side is in reset, and the bench has one run
+more (``+test=pclk_late,apb_reset_command``). ``make mutants-top`` on that RTL
+and bench, while the layout was not yet redone:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 753 s
+   93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The draw changed with the RTL, and its five survivors above stay. One is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - State
+   * - ``ack_sync`` stuck at 0 in ``core_free``
+     - No visible effect in simulation: ``busy`` rises with or before ``ack``
+       and falls at the same edge, so ``busy_sync`` is high whenever
+       ``ack_sync`` is. The term matters only where the two synchronizers
+       resolve a ``pclk`` edge apart, which no simulation here models.

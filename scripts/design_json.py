@@ -61,9 +61,16 @@ slice_design = design(
     sources("tb/slice"), plusargs("tb/slice/rfe_slice_tb.sv"),
     "flow/slice/config.mk", ["constraints/rfe_slice.func.sdc"])
 
+# Run the two tests of the crossing after a late or partial reset in one simulation, from an
+# all-ones start, which keeps the bench within sign-off's 12 runs and powers the APB side up
+# holding a request
+combined = ["pclk_late", "apb_reset_command"]
+top_plusargs = [arg for arg in plusargs("tb/top/rfe_top_tb.sv") if arg.removeprefix("+test=") not in combined]
+top_plusargs.append(f"+test={','.join(combined)} +verilator+rand+reset+1")
+
 top_design = design(
     "rfe_top", top_files, "rfe_top_tb",
-    sources("tb/top"), plusargs("tb/top/rfe_top_tb.sv"),
+    sources("tb/top"), top_plusargs,
     "flow/top/config.mk", ["constraints/rfe_top.func.sdc"])
 top_design["more_resets"] = [{"port": "presetn", "active": "low", "sync": False}]
 top_design["clocks"].append({"port": "pclk", "period_ns": 10.0, "target_ns": 10.0})

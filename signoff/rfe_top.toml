@@ -59,9 +59,15 @@ to = ["u_apb_reset.meta", "u_apb_reset.reset_n"]
 reason = "APB reset pin, asserted asynchronously and released through the two-flop reset synchronizer u_apb_reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.reset_n"]
+to = ["u_apb_reset_core.meta", "u_apb_reset_core.reset_n"]
+reason = "the APB side's synchronized reset, carried to clk through the two-flop reset synchronizer u_apb_reset_core, asserted with it and released two clk edges later; the register block takes no APB request while its output is low"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ack", "u_apb_regs.reload", "u_apb_regs.req_count", "u_apb_regs.req_sa", "u_apb_regs.req_settings"]
-reason = "request and acknowledge toggles of the APB handshake, each through a two-flop synchronizer (rfe_sync2) into the other domain"
+from = ["u_apb_regs.ack", "u_apb_regs.busy", "u_apb_regs.reload", "u_apb_regs.req_count", "u_apb_regs.req_sa", "u_apb_regs.req_settings"]
+reason = "request, acknowledge and busy levels of the APB handshake, each through a two-flop synchronizer (rfe_sync2, or rfe_sync2_busy for busy, which reads busy in reset) into the other domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,7 +9,7 @@ link_design rfe_top
 # The reset synchronizers assert asynchronously, and no ASAP7 scan flop has an
 # asynchronous reset, so they stay out of the chains.
 source [file join [file dirname [info script]] .. common scan.tcl]
-insert_scan_flops [ord::get_db_block] {u_core_reset.* u_apb_reset.*}
+insert_scan_flops [ord::get_db_block] {u_core_reset.* u_apb_reset.* u_apb_reset_core.*}
 
 read_sdc $::env(SDC_FUNC)
 

@@ -13,6 +13,7 @@ module rfe_apb_regs (
   output logic                 apb_pslverr,
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 apb_reset_core_n,
   output logic [97:0]          hash_key,
   output logic [1:0][15:0]     row_age_interval,
   output logic [7:0]           dsp_credits,
@@ -62,6 +63,8 @@ module rfe_apb_regs (
   logic        req_sa;
   logic        req_count;
   logic        ack_sync;
+  logic        busy_sync;
+  logic        core_free;
   logic        reload_sync;
   logic        pready_q;
   logic        local_write;
@@ -79,6 +82,8 @@ module rfe_apb_regs (
   logic                   req_sa_sync;
   logic                   req_count_sync;
   logic                   ack;
+  logic                   busy;
+  logic                   apb_ready;
   logic                   reload;
   logic                   settings_valid;
   logic                   slices_done;
@@ -138,6 +143,16 @@ module rfe_apb_regs (
     .q     (ack_sync)
   );
 
+  // The core's busy level reads busy while the APB side is in reset and
+  // until the core's true level has crossed, so that after an APB reset no
+  // request is raised while the core still serves the abandoned one
+  rfe_sync2_busy u_busy_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (busy),
+    .q     (busy_sync)
+  );
+
   rfe_sync2 u_reload_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -175,6 +190,10 @@ module rfe_apb_regs (
   assign count_hit = !apb_pwrite && (word >= 10'h040) && (word <= 10'h04A);
   assign core_access = apply_hit || sa_start_hit || count_hit;
 
+  // A request is raised only while the core is idle and has dropped its
+  // acknowledge, so that each acknowledge answers the request that raised it
+  assign core_free = !ack_sync && !busy_sync;
+
   // APB outputs come from flip-flops; pready is also held low in reset
   assign apb_pready = pready_q && presetn;
 
@@ -197,11 +216,11 @@ module rfe_apb_regs (
     end else begin
       case (apb_state)
         APB_IDLE: begin
-          if (reload_sync && !ack_sync) begin
+          if (reload_sync && core_free) begin
             req_settings <= 1'b1;
             apb_state <= APB_RELOAD;
           end else if (apb_psel && core_access) begin
-            if (!ack_sync) begin
+            if (core_free) begin
               apb_pslverr <= 1'b0;
               apb_prdata <= 32'h0;
               apb_state <= APB_CORE;
@@ -412,12 +431,30 @@ module rfe_apb_regs (
     end
   end
 
+  // Register the APB reset's copy once more, because it falls at any time
+  // and every register that takes a request must see it fall at one edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apb_ready <= 1'b0;
+    end else begin
+      apb_ready <= apb_reset_core_n;
+    end
+  end
+
   // Serve the requests of the APB side; the held request fields are taken
-  // only in the cycle that the synchronized request selects
+  // only in the cycle that the synchronized request selects. No request is
+  // taken while the APB side is in reset (apb_ready low), which holds from
+  // a cycle after the APB reset's assertion, or from power-up while pclk has
+  // not run, until the APB side's flip-flops have been reset and three clk
+  // edges have passed, by when no request raised before the APB reset is
+  // left in the request synchronizers. A request taken in the cycle before
+  // is one that had reached the core. busy is high from the cycle a request
+  // is taken until the core is idle again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       ack <= 1'b0;
+      busy <= 1'b0;
       settings_valid <= 1'b0;
       hash_key <= '0;
       age_interval <= 16'h0100;
@@ -434,22 +471,27 @@ module rfe_apb_regs (
       sa_request <= 8'h00;
       case (core_state)
         CORE_IDLE: begin
-          if (req_settings_sync) begin
-            hash_key <= key_reg;
-            age_interval <= age_reg;
-            dsp_credits <= credit_reg;
-            settings_valid <= 1'b1;
-            ack <= 1'b1;
-            core_state <= CORE_ACK;
-          end else if (req_sa_sync) begin
-            sa_target <= sa_number[10:8];
-            sa_row <= sa_number[7:0];
-            sa_write <= sa_write_reg;
-            sa_wdata <= sa_data;
-            core_state <= CORE_ISSUE;
-          end else if (req_count_sync) begin
-            count_select <= count_index;
-            core_state <= CORE_COUNT;
+          if (apb_ready) begin
+            if (req_settings_sync) begin
+              hash_key <= key_reg;
+              age_interval <= age_reg;
+              dsp_credits <= credit_reg;
+              settings_valid <= 1'b1;
+              ack <= 1'b1;
+              busy <= 1'b1;
+              core_state <= CORE_ACK;
+            end else if (req_sa_sync) begin
+              sa_target <= sa_number[10:8];
+              sa_row <= sa_number[7:0];
+              sa_write <= sa_write_reg;
+              sa_wdata <= sa_data;
+              busy <= 1'b1;
+              core_state <= CORE_ISSUE;
+            end else if (req_count_sync) begin
+              count_select <= count_index;
+              busy <= 1'b1;
+              core_state <= CORE_COUNT;
+            end
           end
         end
 
@@ -486,6 +528,7 @@ module rfe_apb_regs (
         default: begin
           if (!req_settings_sync && !req_sa_sync && !req_count_sync) begin
             ack <= 1'b0;
+            busy <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end

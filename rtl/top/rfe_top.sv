@@ -44,6 +44,7 @@ module rfe_top (
 
   logic                   core_rst_n;
   logic                   apb_rst_n;
+  logic                   apb_reset_core_n;
   logic [1:0]             ingress_rst_n;
   logic                   distributor_rst_n;
   logic                   dispatch_rst_n;
@@ -106,6 +107,17 @@ module rfe_top (
     .clk           (pclk),
     .reset_n_async (presetn),
     .reset_n       (apb_rst_n)
+  );
+
+  // The APB side's reset on the core clock, asserted with apb_rst_n and
+  // released two clk edges after it. While it is low the register block
+  // takes no request from the APB side: its flip-flops reset only on pclk
+  // edges, so before pclk has run under presetn they hold no request. It
+  // closes no port: an APB reset alone leaves the core and its traffic alone.
+  rfe_reset_sync u_apb_reset_core (
+    .clk           (clk),
+    .reset_n_async (apb_rst_n),
+    .reset_n       (apb_reset_core_n)
   );
 
   // Repeat the core reset once per unit and once beside each slice, so that
@@ -292,6 +304,7 @@ module rfe_top (
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst_n           (register_rst_n),
+    .apb_reset_core_n (apb_reset_core_n),
     .hash_key        (hash_key),
     .row_age_interval (row_age_interval),
     .dsp_credits     (dsp_credits),

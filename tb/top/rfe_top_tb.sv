@@ -163,12 +163,17 @@ module rfe_top_tb;
     end
   end
 
-  // Start pclk at a fractional offset so that the two clocks never line up
+  // Start pclk at a fractional offset so that the two clocks never line up. A run can hold pclk (pclk_run) or
+  // shift its phase against clk by stretching one half period (pclk_stretch_ns).
+  bit pclk_run = 1'b1;
+  real pclk_stretch_ns = 0.0;
+
   initial begin
     #3.37;
     forever begin
-      #5.0;
-      pclk = ~pclk;
+      #(5.0 + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
+      if (pclk_run) pclk = ~pclk;
     end
   end
 
@@ -2211,6 +2216,203 @@ module rfe_top_tb;
     for (int s = 0; s < 8; s += 3) sa_check(tunnels[s][0].sas[0]);
   endtask
 
+  // An APB reset inside the sweep while an install of SA 005 waits in the core, then one of four requests from
+  // firmware, each after a core reset of its own: an install, an SA read, a counter read, and APPLY
+  task automatic run_apb_reset_command();
+    logic [31:0] data;
+    logic [31:0] key_low;
+    logic [63:0] row;
+    logic [63:0] expected;
+    bit slverr;
+    bit aborted;
+    longint reset_cycle;
+    string request [4];
+    watchdog_cycles = cycle + 40000;
+    request = '{"an install of SA 107", "a read of SA 107", "a read of COUNT[0]", "an APPLY"};
+    if (!sweep_seen) power_up();
+
+    for (int part = 0; part < 4; part++) begin
+      $display("[cycle %0d] part %0d: APB reset inside the sweep, then %s", cycle, part, request[part]);
+
+      // Shift pclk against clk by a random share of its period
+      pclk_stretch_ns = 0.001 * real'($urandom_range(9999, 0));
+
+      // Give the core a key of its own, which it takes again from the registers after the core reset
+      if (part == 3) program_key(random_key(), 256);
+
+      // Reset the core, then start the install of SA 005, which waits in the core for the sweep
+      core_reset_begin(1'b0);
+      core_reset_end();
+      apb_write(ADDR_SA_DATA_LO, 32'h0000_1000);
+      apb_write(ADDR_SA_DATA_HI, 32'h0);
+      reset_cycle = deassert_cycle + longint'($urandom_range(170, 140));
+      fork
+        begin
+          apb_access(1'b1, ADDR_SA_CMD, 32'h8001_0005, 1'b0, data, slverr, aborted);
+          if (!aborted) error($sformatf("install of SA 005 answered %0d cycles after rst_n rose, inside the sweep",
+                                        cycle - deassert_cycle));
+        end
+        begin
+          while (cycle < reset_cycle) @(posedge clk);
+          #0.1;
+          if (sweep_seen) error("ports open before the APB reset, which was to fall inside the sweep");
+          presetn = 1'b0;
+          $display("[cycle %0d] presetn asserted %0d cycles after rst_n rose, install of SA 005 unanswered", cycle,
+                   cycle - deassert_cycle);
+          repeat (2) @(posedge pclk);
+          #0.1;
+          presetn = 1'b1;
+          $display("[cycle %0d] presetn released, %s starts in the same cycle", cycle, request[part]);
+        end
+      join
+
+      // Give firmware's request in the first cycle after the APB reset, each access set up as the last one ends
+      case (part)
+        0: begin
+          apb_access(1'b1, ADDR_SA_DATA_LO, 32'h0000_2000, 1'b1, data, slverr, aborted);
+          apb_access(1'b1, ADDR_SA_DATA_HI, 32'h0, 1'b1, data, slverr, aborted);
+          apb_access(1'b1, ADDR_SA_CMD, 32'h8001_0107, 1'b1, data, slverr, aborted);
+          if (slverr || aborted) error("install of SA 107 after the APB reset did not complete");
+          apb_expect(ADDR_SA_STATUS, 32'h1, 32'h0000_0001, "SA_STATUS after the install of SA 107");
+          wait_sweep();
+
+          // Expect the row written with valid set and generation 1
+          expected = 64'h0000_0000_0000_2000;
+          expected[61] = 1'b1;
+          expected[63:62] = 2'd1;
+          sa_read(11'h107, row);
+          if (row != expected) error($sformatf("SA 107 reads %016h after its install, expected %016h", row,
+                                               expected));
+        end
+        1: begin
+          apb_access(1'b1, ADDR_SA_CMD, 32'h8000_0107, 1'b1, data, slverr, aborted);
+          if (slverr || aborted) error("read of SA 107 after the APB reset did not complete");
+          apb_read(ADDR_SA_RDATA_LO, row[31:0]);
+          apb_read(ADDR_SA_RDATA_HI, row[63:32]);
+          if (row != 64'h0) error($sformatf("SA 107 reads %016h after the sweep, expected 0", row));
+          wait_sweep();
+        end
+        2: begin
+          apb_access(1'b0, ADDR_COUNT, 32'h0, 1'b1, data, slverr, aborted);
+          if (slverr || aborted) error("read of COUNT[0] after the APB reset did not complete");
+          if (data != 32'h0) error($sformatf("COUNT[0] reads %08h with no packet released since the core reset",
+                                             data));
+          wait_sweep();
+        end
+        default: begin
+          key_low = $urandom() | 32'h1;
+          apb_access(1'b1, ADDR_HASH_KEY0, key_low, 1'b1, data, slverr, aborted);
+          apb_access(1'b1, ADDR_APPLY, 32'h1, 1'b1, data, slverr, aborted);
+          if (slverr || aborted) error("APPLY after the APB reset did not complete");
+          hash_key = {66'h0, key_low};
+          $display("[cycle %0d] hash key %025h applied", cycle, hash_key);
+          wait_sweep();
+        end
+      endcase
+      $display("[cycle %0d] %s answered", cycle, request[part]);
+
+      // Expect the abandoned install carried out in the core
+      expected = 64'h0000_0000_0000_1000;
+      expected[61] = 1'b1;
+      expected[63:62] = 2'd1;
+      sa_read(11'h005, row);
+      if (row != expected) begin
+        error($sformatf("SA 005 reads %016h, expected %016h from the install that the APB reset abandoned", row,
+                        expected));
+      end
+    end
+
+    // Steer traffic by the key of APPLY: with the core on its older key, packets reach slices that are not their
+    // SAs' homes
+    for (int s = 0; s < 8; s++) begin
+      tunnels[s].delete();
+      next_row[s] = 0;
+    end
+    make_tunnels(2, 1);
+    install_all();
+    mode = MODE_MIX;
+    wait_cycles(400);
+    stop_and_drain(4000);
+    check_counters();
+  endtask
+
+  // pclk stopped and presetn low from power-up while the core leaves reset, then the APB side starts late. Its
+  // sign-off run starts every register at one (+verilator+rand+reset+1), so that the APB side powers up holding
+  // a request and settings other than the defaults.
+  task automatic run_pclk_late();
+    logic [31:0] data;
+    bit slverr;
+    bit aborted;
+    bit shown;
+    longint beats_before [2];
+    watchdog_cycles = 40000;
+
+    // Hold pclk from power-up. presetn falls once at time zero, because a simulator clears the APB reset
+    // synchronizer on that edge, where the silicon clears it on the level with no pclk edge.
+    pclk_run = 1'b0;
+    presetn = 1'b1;
+    #0.1;
+    presetn = 1'b0;
+    quiet = 1'b1;
+    power_grace = 1'b1;
+    quiet_from = 8;
+    repeat (6) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    deassert_cycle = cycle;
+    $display("[cycle %0d] rst_n released with presetn low and pclk stopped", cycle);
+
+    // Expect the ports closed and pready low while the APB side has not left reset
+    shown = 1'b0;
+    repeat (2000) begin
+      @(posedge clk);
+      if ((ing_ready != 0 || apb_pready) && !shown) begin
+        error($sformatf("ing_ready %b, apb_pready %0d, %0d cycles after rst_n rose with presetn low", ing_ready,
+                        apb_pready, cycle - deassert_cycle));
+        shown = 1'b1;
+      end
+    end
+    if (!shown) $display("[cycle %0d] ports kept closed for 2000 cycles with presetn low", cycle);
+
+    // Start pclk under presetn, release it, and read DSP_CREDITS in the first cycle after the APB reset
+    pclk_run = 1'b1;
+    repeat (3) @(posedge pclk);
+    #0.1;
+    presetn = 1'b1;
+    $display("[cycle %0d] presetn released after 3 pclk cycles", cycle);
+    apb_access(1'b0, ADDR_DSP_CREDITS, 32'h0, 1'b1, data, slverr, aborted);
+    if (data != 32'd16 || slverr) error($sformatf("first access after the APB reset read DSP_CREDITS %08h", data));
+    wait_sweep();
+
+    // Send traffic to engines that return no credit
+    program_key(random_key(), 256);
+    make_tunnels(3, 2);
+    install_all();
+    engine_run[0] = 1'b0;
+    engine_run[1] = 1'b0;
+    beats_before[0] = beats_at_port[0];
+    beats_before[1] = beats_at_port[1];
+    mode = MODE_MIX;
+    wait_cycles(600);
+    mode = MODE_OFF;
+
+    // Expect exactly DSP_CREDITS beats on each port
+    $display("[cycle %0d] engines stalled: port 0 sent %0d beats, port 1 %0d", cycle,
+             beats_at_port[0] - beats_before[0], beats_at_port[1] - beats_before[1]);
+    for (int p = 0; p < 2; p++) begin
+      if (beats_at_port[p] - beats_before[p] != DEFAULT_DSP_CREDITS) begin
+        error($sformatf("port %0d sent %0d beats to an engine that holds %0d", p, beats_at_port[p] - beats_before[p],
+                        DEFAULT_DSP_CREDITS));
+      end
+    end
+
+    // Return the credits and drain
+    engine_run[0] = 1'b1;
+    engine_run[1] = 1'b1;
+    stop_and_drain(4000);
+    check_counters();
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] rdata;
@@ -3063,6 +3265,9 @@ module rfe_top_tb;
       "fragments": ;
       "window": ;
       "cases": ;
+      "apb_reset_command": ;
+      "pclk_late": ;
+      "pclk_late,apb_reset_command": ;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3155,6 +3360,25 @@ module rfe_top_tb;
     wait (started);
     if (test_name == "cases") begin
       run_cases();
+      finish_run();
+    end
+  end
+
+  // Sign-off takes twelve runs at most, so the two APB crossing runs can share one, pclk_late first because it
+  // starts at power-up
+  initial begin
+    wait (started);
+    if (test_name == "pclk_late" || test_name == "pclk_late,apb_reset_command") begin
+      run_pclk_late();
+      if (test_name != "pclk_late") run_apb_reset_command();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apb_reset_command") begin
+      run_apb_reset_command();
       finish_run();
     end
   end
