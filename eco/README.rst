@@ -125,6 +125,9 @@ This builds the slice revision first if it is not built yet, then
    * - Round 1
      - ``eco/rfe_top_900_round1.tcl``
      - ``5_2_eco.odb``, ``logs/eco_round1.log``, ``reports/eco_round1_*``
+   * - Closing figures of each mode
+     - ``eco/rfe_top_900_report.tcl``
+     - ``logs/eco_round1_func.log``, ``logs/eco_round1_shift.log``
    * - Fill, final database and netlist
      - ``flow/top/5_3_fill.tcl``
      - ``final/rfe_top.odb``, ``.def``, ``.v``
@@ -135,8 +138,14 @@ This builds the slice revision first if it is not built yet, then
      - the flow's KLayout step
      - ``final/rfe_top.gds``
 
-The round prints the same ``TIMING`` and ``ECO:`` lines as the slice's. It
-differs in where cells may go. The top's sign-off configuration keeps
+The round prints the same ``TIMING`` and ``ECO:`` lines as the slice's. Its
+setup and hold repairs and its figures up to ``eco_round1_hold`` are made
+under the functional files alone. The shift file is read last, for shift
+hold, because ``read_sdc`` adds to the constraints already read, and the shift
+file's port exceptions (a 5 ns bound on every functional port, no hold check
+there) would otherwise stay in force under the functional repairs. The
+closing figures of each mode come from a session of their own. The round
+differs from the slice's in where cells may go. The top's sign-off configuration keeps
 ``placement`` in its ``[frozen]`` table, because no other key sees the slices'
 places, and that key holds every cell of the base where it stands. The round
 therefore keeps a resize only where the new outline fits in its row beside

@@ -20,7 +20,8 @@ TOP_ENV := FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) SLICE_VIEWS=$(VIE
            ECO_ROUTE=$(ECO_ROUTE) DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 .PHONY: top
-top: $(TOP_FINAL)/rfe_top.odb $(TOP_FINAL)/rfe_top.v $(TOP_FINAL)/rfe_top.spef $(TOP_FINAL)/rfe_top.gds
+top: $(TOP_FINAL)/rfe_top.odb $(TOP_FINAL)/rfe_top.v $(TOP_FINAL)/rfe_top.spef $(TOP_FINAL)/rfe_top.gds \
+     $(TOP_BUILD)/logs/eco_round1_func.log $(TOP_BUILD)/logs/eco_round1_shift.log
 
 # Start from a copy of the base top
 # Its own Makefile builds it; a missing base stops here rather than being rebuilt.
@@ -36,6 +37,12 @@ $(TOP_BUILD)/start.spef: $(TOP_BASE)/rfe_top.spef
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/start.odb $(TOP_BUILD)/start.spef $(TOP_ROUND) $(TOP_ECO_SDC) \
                           $(VIEWS)/rfe_slice_slow.lib $(VIEWS)/rfe_slice_fast.lib
 	$(TOP_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(TOP_ROUND) 2>&1 | tee $(TOP_BUILD)/logs/eco_round1.log
+
+# Closing figures of the round, one mode a session
+$(TOP_BUILD)/logs/eco_round1_%.log: $(TOP_BUILD)/5_2_eco.odb $(ECO_DIR)/rfe_top_900_report.tcl
+	$(TOP_ENV) REPORT_MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(ECO_DIR)/rfe_top_900_report.tcl \
+	  2>&1 | tee $@.tmp
+	mv $@.tmp $@
 
 # Fill, final database, netlist and parasitics with the base's own stage scripts
 $(TOP_FINAL)/rfe_top.odb: $(TOP_BUILD)/5_2_eco.odb

@@ -60,13 +60,14 @@ proc count_logic {} {
     return [list $cells $slvt]
 }
 
-# Report both modes before the edits
+# Report the functional mode before the edits
 # The timer reads the base's own extraction until the round has routed and written its result:
-# extract_parasitics drops the router's patches from the wires that the round keeps.
+# extract_parasitics drops the router's patches from the wires that the round keeps. read_sdc
+# adds to what is read and takes nothing back, so the session times the functional files alone
+# until shift hold is repaired last, and both modes' closing figures come from sessions of their
+# own (rfe_top_900_report.tcl).
 file mkdir $build/reports
 read_spef $build/start.spef
-read_sdc $shift_sdc
-report_corners eco_round1_shift_before
 read_func_sdc
 report_corners eco_round1_before
 lassign [count_logic] start_cells start_slvt
@@ -171,13 +172,16 @@ while {[restore_misfits $start_insts] && $pass < 3} {
 }
 report_corners eco_round1_setup
 
-# Repair hold in both modes
+# Repair functional hold, then shift hold on the functional result
+# The shift file redefines both clocks and holds scan_en high, which leaves only the chains and
+# the scan ports timed; its port exceptions stay in force for the rest of the session.
 repair_timing -hold -hold_margin 10
-read_sdc $shift_sdc
-repair_timing -hold -hold_margin 10
-read_func_sdc
 restore_misfits $start_insts
 report_corners eco_round1_hold
+read_sdc $shift_sdc
+repair_timing -hold -hold_margin 10
+restore_misfits $start_insts
+report_corners eco_round1_shift_hold
 
 # Lock every start cell and legalize the new ones
 set locked {}
@@ -310,14 +314,7 @@ if {![design_is_routed]} {
 # Write the database before extracting, which drops the router's patches
 write_db $build/5_2_eco.odb
 
-# Report both modes on the round's own extraction
+# Extract the result for the closing reports, one mode a session
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/reports/eco_round1.spef
-read_spef $build/reports/eco_round1.spef
-read_sdc $shift_sdc
-report_corners eco_round1_shift_after
-read_func_sdc
-report_corners eco_round1_after
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 5
