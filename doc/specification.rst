@@ -1392,6 +1392,17 @@ Changes after the freeze:
        -396.5 ps, from the register block's reset copy to slice 7's capture
        registers, about 950 um in one cycle; sign-off read -318.2 ps on 39
        such endpoints.
+   * - ee35aa3
+     - The register block's crossing: the core holds a ``busy`` level,
+       synchronized into ``pclk`` by ``rfe_sync2_busy`` (busy in reset), and
+       the APB side raises a request only while ``busy`` and ``ack`` read
+       low. ``u_apb_reset_core`` carries the APB side's synchronized reset to
+       ``clk``, and the core takes no request while it is low.
+     - Failing tests: after an APB reset inside the sweep, the next install
+       took the abandoned install's acknowledge and was never carried out
+       (``rfe_top_tb +test=apb_reset_command``); with ``pclk`` stopped and
+       ``presetn`` low, the core took its settings from APB flip-flops never
+       reset and sent a 17th beat to an engine (``+test=pclk_late``).
 
 Verification status
 -------------------
