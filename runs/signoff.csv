@@ -12,6 +12,20 @@ rfe_slice,setup_slack_ns,0.00686
 rfe_slice,synth_cells,55689
 rfe_slice,timed_endpoints,54148
 rfe_slice,wire_length_um,650831
+rfe_slice_900,bench_packet_interval_cycles,3
+rfe_slice_900,cell_area_um2,10459.7
+rfe_slice_900,core_area_um2,28724.2
+rfe_slice_900,die_area_um2,29471.7
+rfe_slice_900,eco_changed_pct,0.352221
+rfe_slice_900,excepted_endpoints,0
+rfe_slice_900,exceptions,2
+rfe_slice_900,hold_slack_ns,0.004429
+rfe_slice_900,period_ns,1.111
+rfe_slice_900,power_mw,40.7594
+rfe_slice_900,setup_slack_ns,0.003328
+rfe_slice_900,synth_cells,55689
+rfe_slice_900,timed_endpoints,54148
+rfe_slice_900,wire_length_um,650814
 rfe_top,bench_descriptors_per_cycle,2
 rfe_top,bench_dispatch_latency_cycles,15
 rfe_top,bench_held_port_release_per_cycle,0.468

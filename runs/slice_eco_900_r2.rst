@@ -136,5 +136,21 @@ build/signoff/rfe_slice_900.power``)::
     PASS  power        3 of 3 items passed, 775 s
     PASS  ir           2 of 2 items passed, 1085 s
 
-A whole run with ``--record`` on this configuration has not been made, so
-the revision is not signed off.
+On a later machine, whose build folder started empty, the base slice and
+both rounds were built again (``make -C flow/slice final views``, then
+``make -C eco NUM_CORES=8``, commit 61f333d; the slice's sources are those of
+commit c8b9174). Every stage figure came out the same: 5_2_eco +6.9 ps, 0.0
+and +2.5 ps; round 1 -2.7 ps; round 2 swapped the same 13 cells to +3.3 ps,
+with every routed net keeping its wires, and SLVT at 12.36%. A whole run with
+``--record`` (``signoff run signoff/rfe_slice_900.toml -j 6 --record``) wrote
+the revision's rows of ``runs/signoff.csv`` and signed it off::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        3 of 3 items passed   (40.76 mW at TT, test=one_sa +period_ns=1.111)
+    PASS  ir           2 of 2 items passed   (VDD 0.41%, VSS 0.60%, at most 1%)
+    PASS  clocks       10 of 10 items passed (slew 55.3 ps at TT, port skew 21.4 ps at SS)
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... period_ns=1.111 setup_slack_ns=0.003328 hold_slack_ns=0.004429 ... eco_changed_pct=0.35222
+    SIGNOFF PASS rfe_slice_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` compares against those rows from the next run on.
