@@ -138,3 +138,12 @@ top-route-18,rfe_top,clock branches balanced on the global routes (185 pads),-51
 top-route-18,rfe_top,repair on the global routes (3156 new and 1249 moved or resized instances),-14.61,-106.03,15.00,,,,,90bad55
 slice_eco_900_r2,rfe_slice,sign-off of round 2 (SIGNOFF FAIL 27 passed; power and IR then passed in their own run with the workload at 1.111 ns; record missing),3.33,,4.43,,0,10460,64756,c8b9174
 top-route-18,rfe_top,second global route of the repaired top,-253.79,-57777.43,-12.41,491,,,,90bad55
+top-route-19,rfe_top,placement (RTL of ee35aa3),-111.67,-111.67,21.76,,,,,61f333d
+top-route-19,rfe_top,scan chains,-11.45,,-9.40,,,,,61f333d
+top-route-19,rfe_top,clock tree and repair (functional),1.72,0.00,8.94,,,,,61f333d
+top-route-19,rfe_top,first global route (router's own estimate),-518.35,-168290.10,-30.51,428,,,,61f333d
+top-route-19,rfe_top,first global route's parasitics read back from SPEF,-510.26,-130015.05,-26.69,428,,,,61f333d
+top-route-19,rfe_top,clock branches balanced on the global routes (436 pads),-511.12,-99230.00,-18.33,,,,,61f333d
+top-route-19,rfe_top,repair on the global routes (3534 new and 874 moved or resized instances),20.02,0.00,15.00,,,,,61f333d
+top-route-19,rfe_top,second global route of the repaired top,-515.97,-36909.35,-17.19,446,,,,61f333d
+slice_eco_900_r2,rfe_slice,sign-off with --record after both rounds were built again on an empty build folder (SIGNOFF PASS 29 passed),3.33,,4.43,,0,10460,64756,61f333d

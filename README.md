@@ -26,57 +26,54 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
 
 - `rfe_slice`: SIGNOFF PASS, 29 passed, on the final database of run
   slice_route_r12, with the locked limits of the RTL freeze (outline goal
-  included), commit 52bdec9. On an empty build folder the slice was built
-  again (commit 5bb1850) and gave the same stage figures to the 0.1 ps
-  (`runs/slice_eco_900_r2.rst`); its sign-off was not run again.
-- `rfe_top`: the last full sign-off run, of run top-route-15, ends in
-  SIGNOFF OPEN (21 passed); every miss stands in `signoff/pending` with its
-  figure and cause. Later runs have no sign-off run:
-  top-route-16 (`clk` pin at the middle of the west edge, 60 router
-  violations), top-route-17 (wires estimated on the router's layers; global
-  route -478.7 ps with 451 tracks of overflow; routing stopped after three
-  passes) and top-route-18 (`runs/top-route-18.rst`), which ends every scan
-  chain in the south row (shift-mode setup at `scan_out` +127.1 ps on
-  estimates before repair, against -208.1 ps) and repairs on the global
-  routes before detailed routing: from -534.7 ps at its first global route
-  (447 tracks of overflow), clock balancing and repair on those routes'
-  parasitics read -14.6 ps and hold +15.0 ps, and the second global route
-  -253.8 ps (TNS -57,777 ps, a 60% cut) with 491 tracks of overflow
-  (commit 90bad55). Its detailed routing, ECO stage and sign-off have not
-  run.
+  included), commit 52bdec9. Built again on empty build folders (commits
+  5bb1850 and 61f333d), it gave the same stage figures to the 0.1 ps; its
+  sign-off was not run again.
+- `rfe_top`: the register block's APB crossing changed after the RTL freeze
+  (commit ee35aa3: an acknowledge answers only the request that raised it,
+  and the core takes no request while the APB side is in reset; two new
+  bench tests). The last full sign-off run, of run top-route-15, is of the
+  RTL before that change; it ends in SIGNOFF OPEN (21 passed), and every
+  miss stands in `signoff/pending`. The new RTL passes `make bench-top`,
+  `coverage-top` and `mutants-top` and has been laid out through the
+  second global route (run top-route-19, `runs/top-route-19.rst`, commit
+  61f333d): placement -111.7 ps, +1.7 ps and hold +8.9 ps after the tree,
+  +20.0 ps after repair on the first global route's parasitics, then
+  -516.0 ps (TNS -36,909 ps, hold -17.2 ps) with 446 tracks of overflow at
+  the second global route, worst on the core reset's replica lane. Its
+  detailed routing, ECO stage and sign-off have not run.
 
-**900 MHz revision: the slice is routed and each check has passed in one of
-two sign-off runs, with no recorded run yet; the top not started.** The slice's round 1 (`make slice-eco-900`) repaired setup at
-1.111 ns and routed the whole slice again (0 violations), ending at
--2.7 ps on its extraction; round 2 swapped 13 cells from LVT to SLVT in
-place, with no wire touched, to +3.3 ps (SLVT 12.36%, 227 of 64,732 cells
-changed at most, 0.35%; `runs/slice_eco_900_r2.rst`). Its sign-off run (`signoff run signoff/rfe_slice_900.toml -j 6`, commit
-c8b9174) ended SIGNOFF FAIL with 27 passed (setup +3.3 ps and hold +4.4 ps
-at 1.111 ns, LVS, DRC, equivalence, frozen, goals with 0.35% of the cells
-changed); power and IR failed because the workload ran at the base period,
-and passed in a run of their own once the configuration gave it 1.111 ns
-(`--only power,ir`, commit d301fc9); `record` fails until a whole run with
-`--record` is committed. So the slice's revision is not signed off yet.
-The top's round (`eco/rfe_top_900_round1.tcl`, `make top-eco-900`), its
-sign-off configuration (`signoff/rfe_top_900.toml`) and `make handoff` are
-written and have not run, since the base top has no closed database.
+**900 MHz revision: the slice is signed off; the top not started.** The
+slice's round 1 (`make slice-eco-900`) repaired setup at 1.111 ns and routed
+the whole slice again (0 violations), ending at -2.7 ps on its extraction;
+round 2 swapped 13 cells from LVT to SLVT in place, with no wire touched, to
++3.3 ps (SLVT 12.36%, at most 227 of 64,732 cells changed, 0.35%;
+`runs/slice_eco_900_r2.rst`). `signoff run signoff/rfe_slice_900.toml -j 6
+--record` gave SIGNOFF PASS, 29 passed (setup +3.3 ps and hold +4.4 ps at
+1.111 ns, power 40.76 mW, IR 0.41% and 0.60%), on both rounds built again
+at commit 61f333d, and its figures stand in `runs/signoff.csv`. The top's
+round (`eco/rfe_top_900_round1.tcl`, `make top-eco-900`, repairing under the
+functional constraints alone and reporting each mode in a session of its
+own), its sign-off configuration (`signoff/rfe_top_900.toml`) and `make
+handoff` are written and have not run, since the base top has no closed
+database.
 
 | Target | Specification | Base, measured | Run, commit | 900 MHz |
 |---|---|---|---|---|
 | Throughput | 2 descriptors per cycle (at least 1.995) | 2.0000 | `rfe_top_tb +test=workload` in top-route-15's sign-off (RTL of 2a1fdd0) | not started |
 | Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency`, same run | not started |
-| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | setup and hold pass in sign-off at 1.111 ns (36 of 36 items) after rounds 1 and 2 (slice_eco_900_r2, c8b9174) |
+| Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | setup +3.3 ps, hold +4.4 ps at 1.111 ns; SIGNOFF PASS (slice_eco_900_r2, 61f333d) |
 | Slice clock tree | sign-off limits | passes; skew 66.5 ps, insertion 291.1 to 357.6 ps | slice_route_r12, ec01377 | |
-| Slice IR drop | at most 1% | passes | slice_route_r12, ec01377 | |
+| Slice IR drop | at most 1% | passes | slice_route_r12, ec01377 | 0.41% VDD, 0.60% VSS (slice_eco_900_r2, 61f333d) |
 | Slice outline | 145.152 x 203.040 um at 53% of the frozen netlist | 29,471.7 um2 (goal passes); 58.7% after the tree, repairs and ECO (information) | slice_route_r12, ec01377 | frozen |
 | Top timing, sign-off | setup and hold, every corner, both modes | setup -345.8 ps, hold -31.0 ps | top-route-15, f927f9b | not started |
 | Top clock tree | slew 60 ps at typical, port registers within 5% of the period | slew 138.4 ps on 26 pins, port skew 61.0 ps on 319 registers; insertion 812 to 932 ps | top-route-15, f927f9b | |
 | Top IR drop | at most 2% | 2.81% VDD, 2.66% VSS (at the slices' own nodes) | top-route-15, 60206f1 | |
 | Top routing, DRC, LVS | clean | 102 router violations, 17 shorts, 7 M6.AUX.3 markers, 2 LVS shorts | top-route-15, 60206f1 | |
 | Top detailed routing | no violation | 60 router violations after 21 passes, 38 on one net inside slice 3 (no sign-off run) | top-route-16, 52bdec9 | |
-| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 491 tracks; setup -253.8 ps (TNS -57,777 ps) after repair on the first global route (-534.7 ps there) against -0.03 ps after the tree | top-route-18, 90bad55 | |
+| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 446 tracks; setup -516.0 ps (TNS -36,909 ps) after repair on the first global route (-518.4 ps there) against +1.7 ps after the tree, on the RTL of ee35aa3 | top-route-19, 61f333d | |
 | SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | slice 12.4% (slice_eco_900_r2, c8b9174) |
-| Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels | slice sign-off (52bdec9), top-route-15's sign-off | |
+| Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels; the top's new RTL passes coverage and 28 of 30 and 16 of 20 mutants (gate level not run on it) | slice sign-off (52bdec9), top-route-15's sign-off; `make coverage-top mutants-top` at ee35aa3 | slice passes (slice_eco_900_r2, 61f333d) |
 
 Figures come from the run and commit in the row; `runs/runs.csv` lists
 every run, and the runs that decided something have a record in `runs/`.
@@ -85,12 +82,13 @@ every run, and the runs that decided something have a record in `runs/`.
 the RTL of both levels, frozen (changes after the freeze are listed in the
 specification's RTL freeze table with their reasons); both testbenches,
 coverage and mutation checks; constraints of both levels in both modes;
-scan chains of both levels, simulated; the slice, signed off.
+scan chains of both levels, simulated; the slice, signed off in both
+revisions.
 
 **Open** (each with a row in `signoff/pending`): the top's setup and hold,
 electrical limits, clock tree, IR drop, routing, DRC and LVS; the top's ECO
 stage has not yet run in full on a clean route; the 900 MHz revision (the
-slice routed, its sign-off as in the status above; the top not started) and
+slice signed off; the top not started) and
 its hand-off (written, not run); release 1.0.
 
 ## Commands
