@@ -334,9 +334,10 @@ Known limitations
   age out.
 * An SA cannot be removed. Its row keeps testing packets until it is
   installed again.
-* When an APB reset falls in the few nanoseconds in which a settings transfer
-  waits on a core that is itself in reset, the core can take a mix of old and
-  reset values. Write the settings and ``APPLY`` again after such an overlap.
+* The core stops taking requests one ``clk`` cycle after ``presetn`` falls.
+  When the APB reset falls in that cycle, just before a ``pclk`` edge, while
+  the core takes a settings transfer, the core can take a mix of old and reset
+  values. Write the settings and ``APPLY`` again after such an overlap.
 * Install a row at most three times while a packet tested before the first of
   those installs may still be in flight. The generation has two bits, and a
   fourth install would let such a packet match again and update the new SA.

@@ -1424,9 +1424,14 @@ since the commit of its placement run.
      - Both pass (Protocol models)
    * - Slice testbench, eleven runs (``make bench-slice``)
      - 11 of 11 pass. ``packet_interval_cycles`` is 3.000.
-   * - Top-level testbench, eleven runs (``make bench-top``)
-     - 11 of 11 pass. ``descriptors_per_cycle`` is 2.0000 and
-       ``dispatch_latency_cycles`` 15 (limit 15).
+   * - Top-level testbench, twelve runs (``make bench-top``)
+     - 12 of 12 pass. ``descriptors_per_cycle`` is 2.0000 and
+       ``dispatch_latency_cycles`` 15 (limit 15). The twelfth run, of commit
+       ee35aa3, starts from all ones; the other eleven fail from such a
+       start on the bench's own check that ``apb_pready`` is low while
+       ``presetn`` is, at the first ``pclk`` edge, because the bench holds
+       ``presetn`` low from time zero with no falling edge, so the APB
+       reset synchronizer clears only at that edge.
    * - Mutants (``make mutants-slice``, ``make mutants-top``)
      - Killed over all modules and in control logic: slice 27 of 30 and 19
        of 20, on the RTL before the input queue's head copy. Top 27 of 30 and
