@@ -147,3 +147,4 @@ top-route-19,rfe_top,clock branches balanced on the global routes (436 pads),-51
 top-route-19,rfe_top,repair on the global routes (3534 new and 874 moved or resized instances),20.02,0.00,15.00,,,,,61f333d
 top-route-19,rfe_top,second global route of the repaired top,-515.97,-36909.35,-17.19,446,,,,61f333d
 slice_eco_900_r2,rfe_slice,sign-off with --record after both rounds were built again on an empty build folder (SIGNOFF PASS 29 passed),3.33,,4.43,,0,10460,64756,61f333d
+top-route-19,rfe_top,detailed routing stopped after pass 1 (no database written),,,,,5903,,,61f333d

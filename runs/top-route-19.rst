@@ -82,11 +82,33 @@ flop's output through an inverter and 16 buffers, one stage 310 ps
 (``wire54852``, BUFx16f into 37.2 fF of long wire). Both the pads and the
 repeaters were judged on the first route's parasitics and on placement
 estimates for the changed nets, which the second global route does not bear
-out. Not read further.
+out.
+
+On the second global route's database, ``u_core_reset`` stands at x 15.0 um
+(the west edge, y 285.1 um), and the replicas ``completion_rst_n`` and
+``dispatch_rst_n`` at x 672.7 and 675.1 um, about 660 um away in one cycle;
+``distributor_rst_n`` is at x 29.0 um and ``release_rst_n`` at 383.0 um (die
+838.5 x 537.3 um). A synchronizer placed between its replicas, near the die's
+middle, would halve the longest of these wires, and the pin's own path to it
+has a whole period (the constraints' 1,149 ps bound from ``rst_n``). Not
+tried.
+
+Detailed routing
+----------------
+
+``make -C flow/top build/rfe_top/pnr/5_2_droute.odb NUM_CORES=12``, alone on
+the machine, was stopped after two passes for the end of the session, so it
+wrote no database::
+
+    [INFO DRT-0199]   Number of violations = 30921.      (pass 0)
+    [INFO DRT-0267] cpu time = 05:12:01, elapsed time = 00:29:05, memory = 23940.20 (MB), peak = 27109.51 (MB)
+    [INFO DRT-0199]   Number of violations = 5903.       (pass 1)
+    [INFO DRT-0267] cpu time = 07:17:27, elapsed time = 00:40:31, memory = 24343.27 (MB), peak = 27975.21 (MB)
 
 What was not run
 ----------------
 
-Detailed routing, the ECO stage, fill, GDS and sign-off of this run. The
-first global route took 26 minutes and the whole stage 50 minutes on 7
-threads. ``build/rfe_top/pnr/5_1_groute.odb`` holds the result.
+The rest of detailed routing, the ECO stage, fill, GDS and sign-off of this
+run. The first global route took 26 minutes and the whole global-route
+stage 50 minutes on 7 threads. ``build/rfe_top/pnr/5_1_groute.odb`` holds
+the stage's result.

@@ -41,7 +41,8 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
   +20.0 ps after repair on the first global route's parasitics, then
   -516.0 ps (TNS -36,909 ps, hold -17.2 ps) with 446 tracks of overflow at
   the second global route, worst on the core reset's replica lane. Its
-  detailed routing, ECO stage and sign-off have not run.
+  detailed routing was stopped after two passes (5,903 violations, no
+  database written); its ECO stage and sign-off have not run.
 
 **900 MHz revision: the slice is signed off; the top not started.** The
 slice's round 1 (`make slice-eco-900`) repaired setup at 1.111 ns and routed
