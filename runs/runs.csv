@@ -100,7 +100,7 @@ top-route-15,rfe_top,repair after the tree (shift hold +10.01),-3.55,-20.86,9.54
 top-route-15,rfe_top,global route (10 extra iterations; no repair),-327.04,-207705.56,-40.23,438,,,,60206f1
 top-route-15,rfe_top,detailed route (passes 0 to 20),,,,,102,,,60206f1
 top-route-15,rfe_top,ECO stage start (own extraction; stage stopped in repair_design and skipped),-459.68,-330728.43,-90.04,,,,,f927f9b
-top-route-15,rfe_top,sign-off (21 passes routed; ECO stage skipped; SIGNOFF OPEN, 21 passed),-345.82,,-31.00,438,102,,,f927f9b
+top-route-15,rfe_top,sign-off (21 passes routed; ECO stage skipped; SIGNOFF OPEN with 21 passed),-345.82,,-31.00,438,102,,,f927f9b
 slice_synth_w128,rfe_slice,synthesis with WINDOW_BITS = 128 (make synth-window128; 12582 flip-flops; at 256: 55689 cells 8167.6 um2),,,,,,7913.6,53229,058d52b
 top-route-16,rfe_top,placement (ideal clock; clk pin at the middle of the west edge),14.82,0.00,21.40,,,247881,,52bdec9
 top-route-16,rfe_top,scan chains,-23.90,,-9.61,,,,,52bdec9
