@@ -275,15 +275,16 @@ Scan
 
 The block has two modes, functional (``scan_en`` low) and shift (``scan_en``
 high, ``clk`` and ``pclk`` at 10 ns). ``scan_out`` is low in functional mode.
-Chain j (j from 0 to 7) starts with 792 or 793 of the top's own flip-flops and
-then passes chain j of ``u_slice_0`` to ``u_slice_3``. Chain 8 + j starts with
-991 or 992 and passes chain j of ``u_slice_4`` to ``u_slice_7``. Every slice
-chain has 1,597 or 1,598 flip-flops, so the ``clk`` chains are 7,180 to 7,384
-long. Chain 16 has the 313 ``pclk`` flip-flops. Each chain ends in a lockup
+Chain j (j from 0 to 7) starts with 868 or 869 of the top's own flip-flops and
+then passes chain j of ``u_slice_4``, ``u_slice_5``, ``u_slice_0`` and
+``u_slice_1``. Chain 8 + j starts with 915 or 916 and passes chain j of
+``u_slice_6``, ``u_slice_7``, ``u_slice_2`` and ``u_slice_3``. Every slice
+chain has 1,596 or 1,597 flip-flops and a lockup latch, so the ``clk`` chains
+have 7,252 to 7,304 flip-flops. Chain 16 has the 315 ``pclk`` flip-flops. Each chain ends in a lockup
 latch that passes the last bit on at the falling edge, so load ``scan_out``
 on the rising edge that follows. The chains invert at every flip-flop,
 because the scan flip-flops capture their inverted output. The memories are
-not on a chain, and the two reset synchronizers are not scanned.
+not on a chain, and the three reset synchronizers are not scanned.
 
 Power
 -----

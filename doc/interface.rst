@@ -213,7 +213,9 @@ consecutive transfers with no other packet's beat between them. An unfragmented
 packet is one beat with ``first`` and ``last`` set. A reassembled datagram
 sends one beat per fragment, each with its own buffer handle, offset and
 length. The beats of a datagram come in the reverse of the fragments' arrival
-order, so the engine places each by its offset.
+order, so the engine places each by its offset. Every beat carries the packet's
+``sa``, ``gen``, ``tag`` and ``esn``, and the ``ipv6`` and ``udp`` flags of its
+own fragment.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +310,8 @@ Every buffer that enters is released exactly once. A packet's release is one
 beat per buffer, with ``first`` on the first beat and ``last`` on the last, and
 the same status on every beat. Releases of one slice leave in that slice's
 dispatch order, whichever release port they take. The order between slices is
-free.
+free. An index is free again once the slice has sent its packet's last release
+beat, so it can be dispatched again while that release still waits in the top.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +399,9 @@ Registers
 The registers are on ``pclk``. Every access takes at least two cycles, and an
 access that must reach the core (a counter read, an SA command) holds
 ``apb_pready`` low until the core has answered. An access to an unmapped
-address completes with ``apb_pslverr`` high and reads zero.
+address completes with ``apb_pslverr`` high and reads zero. The register is
+chosen by ``apb_paddr[11:2]``, and bits 1:0 are ignored. A write to an RO
+register has no effect and completes without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +420,12 @@ address completes with ``apb_pslverr`` high and reads zero.
      - ``HASH_KEY0`` to ``HASH_KEY3``
      - RW
      - 0
-     - Toeplitz key bits 31:0 to 127:0 (bits 127:98 unused)
+     - Toeplitz key bits 31:0 to 127:0 (bits 127:98 unused and read as zero)
    * - 0x020
      - ``AGE_INTERVAL``
      - RW
      - 0x0000_0100
-     - Bits 15:0: cycles between two steps of the ageing sweep
+     - Bits 15:0: cycles between two steps of the ageing sweep. A new value takes effect at once when applied, in the step in progress
    * - 0x024
      - ``DSP_CREDITS``
      - RW
@@ -430,7 +435,7 @@ address completes with ``apb_pslverr`` high and reads zero.
      - ``APPLY``
      - WO
      -
-     - Writing 1 to bit 0 sends the hash key and ageing interval to the core; ``apb_pready`` stays low until the core has them
+     - Writing 1 to bit 0 sends the hash key and ageing interval to the core; ``apb_pready`` stays low until the core has them. Reads as zero. A write with bit 0 clear has no effect
    * - 0x030
      - ``SA_CMD``
      - RW
@@ -558,7 +563,8 @@ row can hold any key.
   at once as ``FRAG_FULL`` with its own buffer handle, and never waits. Its
   context is left to age out. An unfragmented packet is taken while at least
   two entries are free, because one entry stays in hand for the decision in
-  flight.
+  flight. The two are counted before the decision in flight takes its own, so
+  packets can hold all 256 entries.
   The 32 entries kept back mean that open fragments never hold a packet back,
   so a packet waits only while buffers already dispatched wait for their
   completions or releases.
@@ -574,10 +580,13 @@ row can hold any key.
   about 4 in 10,000 (over fragment lengths of 8 to 4,096 bytes), and then the
   datagram is dispatched with the duplicate and fails its integrity check.
 * When the lengths add up to the datagram's length or more but the tiling test
-  fails, or a fragment ends past the length known when it arrives, the whole datagram is
-  released as ``OVERLAP`` (outer IPv6 requires this of overlapping fragments).
+  fails, a fragment ends past the length known when it arrives, or the
+  fragments' byte count is above 65,535, the whole datagram is released as
+  ``OVERLAP`` (outer IPv6 requires this of overlapping fragments).
 * A complete datagram is tested with the SA number and sequence number of its
-  first fragment and dispatched or dropped like an unfragmented packet.
+  first fragment and dispatched or dropped like an unfragmented packet. A
+  datagram that receives two first fragments keeps the SA number and sequence
+  number of the one that came first.
 * When several outcomes apply to one fragment, ``HOME`` comes first, then
   ``CTX_FULL``, then ``FRAG_FULL``. A fragment released so touches no context.
 * The ageing sweep steps to the next row every ``AGE_INTERVAL`` cycles (0
@@ -615,6 +624,8 @@ Order where requests meet
      - Never interleaved
    * - Packets of one slice on the two dispatch ports
      - Dispatched in the slice's order: a packet starts on a port only after the slice's previous packet has started
+   * - A datagram completed by a fragment, and the packet behind that fragment
+     - The datagram can be chosen from the round after the fragment's decision, so a packet chosen in the round of that decision goes first
    * - Each reset alone
      - As in Clocks and resets
 
@@ -623,9 +634,10 @@ Slice ports
 
 Every slice port is driven by a flip-flop or captured into one, with no logic
 between the pin and the register. The data outputs (``dsp_data``,
-``rel_data`` and ``sa_rdata``) hold their value between transfers. The links are credit-based, and each
-receiver returns its full depth as credit pulses after its reset (the input
-and completion queues after the sweep).
+``rel_data`` and ``sa_rdata``) hold their value between transfers while the
+slice is out of reset. The links are credit-based, and each receiver returns
+its full depth as credit pulses after its reset (the input and completion
+queues after the sweep).
 
 .. list-table::
    :header-rows: 1

@@ -438,10 +438,10 @@ Outcome of a fragment
      ``FRAG_FULL``.
   #. The fragment is added to its context. A fragment that ends past 65,535
      bytes or past a known length, a second last fragment, a byte count above
-     the known length, or a byte count equal to it with a non-zero signature
-     or no first fragment, makes the whole datagram ``OVERLAP``, this
-     fragment included. Each fragment's end is compared with the length
-     known when it arrives. An earlier fragment that ends past a length
+     65,535, a byte count above the known length, or a byte count equal to it
+     with a non-zero signature or no first fragment, makes the whole
+     datagram ``OVERLAP``, this fragment included. Each fragment's end is
+     compared with the length known when it arrives. An earlier fragment that ends past a length
      learnt later is caught when the byte count reaches the length, or the
      datagram times out.
   #. A byte count equal to the known length with a zero signature and the
@@ -463,7 +463,8 @@ Release of a datagram
   A datagram released whole leaves as one beat per fragment, walked from the
   most recent fragment, with ``first`` on the first beat and ``last`` on the
   last. It carries the SA of its first fragment when that fragment came, and
-  zero otherwise. A fragment released alone carries its own SA number when it
+  zero otherwise. A datagram that receives two first fragments keeps the SA
+  number and sequence number of the one that came first. A fragment released alone carries its own SA number when it
   is a first fragment, and zero otherwise.
 
 Row contents
@@ -1221,7 +1222,7 @@ captures its inverted output, so the chains invert. The shift mode runs
 holds ``ce_in`` low while ``scan_en`` is high, so shifting writes no memory.
 
 The chains are stitched after detailed placement by ``flow/common/chains.tcl``.
-Each slice has eight chains of 1,597 or 1,598 flip-flops. The slice is cut
+Each slice has eight chains of 1,596 or 1,597 flip-flops. The slice is cut
 into eight vertical strips of equal flip-flop count, and each chain runs up
 the west half of its strip and down the east half, so that it starts and ends
 near its pins on the south edge. The flip-flops behind one clock gate stay
@@ -1246,9 +1247,9 @@ last lockup latch to the port has only the half period that the latch leaves
 it less the port's 40% budget. These chains end on the
 last slice's lockup latch and an AND with ``scan_en`` at the port, as the
 slice's chains do, so that ``scan_out`` is low and untimed in functional
-mode. Chain 16 holds the 313 ``pclk`` flip-flops, never
+mode. Chain 16 holds the 315 ``pclk`` flip-flops, never
 ends on a synchronizer's first stage, and ends in a lockup latch of its own.
-The two reset synchronizers are not scanned.
+The three reset synchronizers are not scanned.
 
 ``make scan-sim-slice`` and ``make scan-sim-top`` shift a marker and 256
 random bits through every chain of a stitched netlist and check each
@@ -1342,10 +1343,10 @@ Strip wiring
   the power straps, so they cross the slices on M7 instead.
 
 Scan chains
-  The slice's 12,782 flip-flops make eight chains of 1,597 or 1,598. A top
-  chain on ``clk`` passes four slice chains and 792 to 992 of the top's own
-  flip-flops, about 7,400 in all, which take 74 us to shift at 10 ns. The
-  ``pclk`` chain has 313 flip-flops.
+  The slice's 12,774 flip-flops make eight chains of 1,596 or 1,597. A top
+  chain on ``clk`` passes four slice chains and 868 to 916 of the top's own
+  flip-flops, about 7,300 in all, which take 73 us to shift at 10 ns. The
+  ``pclk`` chain has 315 flip-flops.
 
 IR split
   At the slow corner's 0.63 V the limits are 6.3 mV in a slice and 12.6 mV at
