@@ -466,6 +466,78 @@ foreach row $channel_rows {
     lassign $row name site x y orient direction count spacing
     odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient $direction $count $spacing
 }
+# Put the core reset synchronizer, and the inverters that drive its tree, in the channel between
+# the slice rows, between u_slice_1 and u_slice_2, and build its tree again from there. Left to
+# the placer, it stood at the west edge beside rst_n (x 15 um), about 660 um from the replicas
+# at the dispatch and completion units, and the lane read -516.0 ps at the second global route,
+# with 1,449 ps of data (run top-route-19). Moved after placement with its old buffers kept, the
+# lane ran back west to the inverter that drives the tree. From the middle the farthest replica
+# is about 450 um away. The pin's own path to the synchronizer has a whole period. The tie cells
+# of the synchronizer's set pins come along.
+set slice_1_east [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_slice_1] getBBox] xMax]]
+set slice_2_west [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_slice_2] getBBox] xMin]]
+set reset_sync [pack [expr {($slice_1_east + $slice_2_west) / 2.0}] [ord::dbu_to_microns $south_top] 2 {u_core_reset.*}]
+set reset_flop {}
+foreach inst $reset_sync {
+    $inst setPlacementStatus PLACED
+    if {[string match {u_core_reset.reset_n*} [string map {\\ {}} [$inst getName]]]
+            && [string match DFF* [[$inst getMaster] getName]]} {
+        lappend reset_flop $inst
+    }
+}
+if {[llength $reset_flop] != 1} {
+    error "place: [llength $reset_flop] flip-flops match u_core_reset.reset_n*"
+}
+set tree_buffers {}
+set tree_inverters {}
+set outputs {}
+foreach iterm [$reset_flop getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+    }
+}
+while {[llength $outputs]} {
+    set next {}
+    foreach output $outputs {
+        foreach iterm [[$output getNet] getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} {
+                continue
+            }
+            if {$kind eq "BUF"} {
+                lappend tree_buffers [$inst getName]
+            } else {
+                lappend tree_inverters $inst
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend next $out
+                }
+            }
+        }
+    }
+    set outputs $next
+}
+set flop_box [$reset_flop getBBox]
+foreach inst $tree_inverters {
+    $inst setLocation [$flop_box xMax] [$flop_box yMin]
+    $inst setPlacementStatus PLACED
+}
+puts [format "Core reset synchronizer at %.2f %.2f um: %d tree buffers removed, %d inverters moved beside it" \
+    [ord::dbu_to_microns [$flop_box xMin]] [ord::dbu_to_microns [$flop_box yMin]] \
+    [llength $tree_buffers] [llength $tree_inverters]]
+if {[llength $tree_buffers]} {
+    remove_buffers {*}$tree_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 20 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,98 @@
+Top route 21: the core reset synchronizer between its replicas, through the second global route
+===============================================================================================
+
+Run top-route-19's second global route, and the sign-off of its routed top
+(run top-route-20, ``runs/top-route-20.rst``), read their worst setup path on
+the core reset's replica lane, ``u_core_reset.reset_n`` to
+``dispatch_rst_n`` and ``completion_rst_n`` (-516.0 ps at the global route,
+-475.3 ps at sign-off). The synchronizer stood at the west edge, about 660 um
+from those replicas. The placement stage (``flow/top/place.tcl``) now puts the
+synchronizer's flip-flops, their tie cells and the inverter that drives the
+reset tree in the channel between the slice rows, between ``u_slice_1`` and
+``u_slice_2``. It takes the tree's 23 buffers out and repairs the design and
+setup once more. Run top-route-20 has the probes that led to this form.
+
+The run started from run top-route-19's synthesis, floorplan and power grid
+(the same netlist of 47,479 cells; those stages' stamps unchanged), in a
+folder of its own, with the placement stage of this commit::
+
+    make -C flow/top build/rfe_top/pnr/5_1_groute.odb NUM_CORES=4
+
+Placement ran on 3 threads. The first start, whose check matched the
+synchronizer's tie cells as a second ``u_core_reset.reset_n`` (now fixed: only
+a flip-flop is matched), stopped with that error. The second start's chain
+stage was stopped by the watchdog for memory while run top-route-20's router
+grew past the machine's memory. The run went on from the chain stage, on 4
+threads. It ran beside run top-route-20's sign-off.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This run
+     - Run top-route-19
+   * - Placement: worst slack, TNS, hold
+     - +13.69 ps, 0, +21.76 ps
+     - -111.67 ps, -111.67 ps, +21.76 ps
+   * - Chains: setup, hold
+     - -34.98 ps, -9.40 ps
+     - -11.45 ps, -9.40 ps
+   * - Tree: branch latencies
+     - 226.0 to 768.3 ps, balanced to 768.3 ps
+     - the same
+   * - Repair: setup, TNS, hold
+     - -2.67 ps, -4.46 ps, +8.92 ps
+     - +1.72 ps, 0, +8.94 ps
+   * - First global route: setup, TNS, hold, overflow
+     - -278.22 ps, -158,294 ps, -28.87 ps, 693 tracks
+     - -518.35 ps, -168,290 ps, -30.51 ps, 428 tracks
+   * - Clock balancing on the read-back parasitics
+     - 123 branches 735.9 to 846.0 ps; 440 pads, 836.7 to 854.8 ps; -209.53 ps
+     - 122 branches 746.8 to 846.8 ps; 436 pads, 837.4 to 855.5 ps; -511.12 ps
+   * - Repair on those parasitics
+     - 981 buffers; +20.09 ps; 2,447 hold buffers, hold +15.00 ps; 3,880 new, 835 moved or resized
+     - 958 buffers; +20.02 ps; 2,130 hold buffers, hold +15.00 ps; 3,534 new, 874 moved or resized
+   * - Second global route: setup, TNS, hold, overflow
+     - **-217.56 ps**, -25,519 ps, -3.27 ps, 739 tracks (426 on M2)
+     - -515.97 ps, -36,909 ps, -17.19 ps, 446 tracks
+
+The synchronizer stands at x 344.5, y 263.8 um. At placement, on estimates
+with ideal clocks, its replicas' worst arrival is 495.7 ps (``slice_rst_n[3]``),
+against 932.1 ps in run top-route-19 (``dispatch_rst_n``). The reset lane is
+no longer among the worst paths of the second global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at the second global route
+     - Slack
+   * - ``u_slice_7`` (its credit output) to ``u_distributor.credit_in[7]``
+     - -217.6 ps
+   * - ``u_dispatch_merge.pin_data[114]`` to ``g_slice[0].u_buffer.data[114]`` and ``spare_data[114]``
+     - -191.2 ps, -189.5 ps
+
+Both are known long lanes: slice 7's credit return crosses the die to the
+distributor in the west strip, and slice 0's dispatch pin register sends its
+beat to the dispatch merge's south box in the east strip in one cycle.
+
+Global-route overflow rose from 446 to 739 tracks, 426 of them on M2. Where
+they lie was not read. The detailed route of this run, its sign-off and the
+§2 target (about 30 ps from the repaired tree, zero overflow) are open.
+
+A second probe: the dispatch credit count
+-----------------------------------------
+
+The sign-off of run top-route-20 read -277.8 ps from
+``u_apb_regs.dsp_credits[5]`` (beside the APB pins) to
+``u_dispatch_merge.engine_ok[0]`` (east strip). A probe placed the eight
+``dsp_credits`` flip-flops in the channel beside the synchronizer, and took
+the 80 buffers of their fanout out before the same repairs. At placement,
+the path into ``engine_ok`` left the worst three, but the load path into
+``dsp_credits`` from the core side's state, at the APB corner, took its place
+at +132.0 ps. The path out of ``dsp_credits`` had read +151.5 ps in this run.
+The count is loaded from the core side's state at one end of the die and read
+by the engine counters at the other, so moving it moves the miss. It was not
+kept.
