@@ -1160,11 +1160,14 @@ change under it.
 Resets
 ------
 
-``rst_n`` and ``presetn`` each have a synchronizer in ``rfe_top`` whose two
+``rst_n`` and ``presetn`` each have a synchronizer in ``rfe_top``, and the
+APB side's reset has a third on ``clk`` (``u_apb_reset_core``); their
 flip-flops are the only ones in the block with an asynchronous clear. The
 internal reset asserts with the pin and is released on the second clock edge
 after it. It drives only the registered copies listed under Registers beside
-the slices, so every top unit resets one cycle after the synchronizer. Each
+the slices, so every top unit resets one cycle after the synchronizer. The
+core reset's synchronizer stands in the channel between the slice rows, near
+the middle of its copies. Each
 slice registers its ``rst_n`` pin once more before its own reset tree, because
 the pin could not reach the slice's flip-flops in one cycle (52 ps short at
 global placement in run slice_place_r1). The slices therefore leave reset one cycle after the top's

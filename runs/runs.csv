@@ -148,3 +148,13 @@ top-route-19,rfe_top,repair on the global routes (3534 new and 874 moved or resi
 top-route-19,rfe_top,second global route of the repaired top,-515.97,-36909.35,-17.19,446,,,,61f333d
 slice_eco_900_r2,rfe_slice,sign-off with --record after both rounds were built again on an empty build folder (SIGNOFF PASS 29 passed),3.33,,4.43,,0,10460,64756,61f333d
 top-route-19,rfe_top,detailed routing stopped after pass 1 (no database written),,,,,5903,,,61f333d
+top-route-20,rfe_top,detailed routing from run top-route-19's second global route: 11 passes (the twelfth ran out of memory; the snapshot after pass 10 is the routed database),,,,,74,,,14960d5
+top-route-20,rfe_top,sign-off (ECO stage skipped; SIGNOFF FAIL with 21 passed: levels and ir failed for want of the slice's own run),-475.25,-71910.00,-48.74,446,74,13744.2,47471,14960d5
+top-route-21,rfe_top,placement with the core reset synchronizer between its replicas,13.69,0.00,21.76,,,,,cb2a367
+top-route-21,rfe_top,scan chains,-34.98,,-9.40,,,,,cb2a367
+top-route-21,rfe_top,clock tree and repair (functional),-2.67,-4.46,8.92,,,,,cb2a367
+top-route-21,rfe_top,first global route (router's own estimate),-278.22,-158294.13,-28.87,693,,,,cb2a367
+top-route-21,rfe_top,first global route's parasitics read back from SPEF,-270.51,-122448.38,-26.48,693,,,,cb2a367
+top-route-21,rfe_top,clock branches balanced on the global routes (440 pads),-209.53,-74665.65,-16.87,,,,,cb2a367
+top-route-21,rfe_top,repair on the global routes (3880 new and 835 moved or resized instances),20.09,0.00,15.00,,,,,cb2a367
+top-route-21,rfe_top,second global route of the repaired top,-217.56,-25518.89,-3.27,739,,,,cb2a367
