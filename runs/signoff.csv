@@ -40,7 +40,7 @@ rfe_top,exceptions,23
 rfe_top,hold_slack_ns,-0.048741
 rfe_top,max_delays_ns,6.149
 rfe_top,period_ns,1.149
-rfe_top,power_mw,20.7861
+rfe_top,power_mw,340.29
 rfe_top,setup_slack_ns,-0.475248
 rfe_top,synth_cells,47471
 rfe_top,timed_endpoints,67077

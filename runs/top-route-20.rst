@@ -117,7 +117,30 @@ threads and two placement probes on 2::
   ``net42263`` and ``net67657``).
 
 ``--record`` wrote the run's figures to ``runs/signoff.csv``, the power
-figure among them, which leaves the slices out (above).
+figure among them, which left the slices out (above).
+
+The slice's base sign-off was then run on this machine's slice build
+(``signoff run signoff/rfe_slice.toml -j 6``, commit be40ac8)::
+
+    SIGNOFF PASS rfe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of its earlier run (setup +6.86 ps, hold +3.72 ps, 39.94
+mW). The top's three checks were run again on the same final database
+(``signoff run signoff/rfe_top.toml --only levels,power,ir -j 8 --record
+--out build/signoff/rfe_top.levels``)::
+
+    PASS  power        4 of 4 items passed, 334 s
+            note: each rfe_slice counts with the 39.94 mW of its own run
+    OPEN  ir           0 of 2 items passed, 1719 s
+            fail drop/VDD: 2.8087 % (at most 2), 19.7 mV at u_slice_6 (423.024, 374.943)
+            fail drop/VSS: 2.6574 % (at most 2), 18.6 mV at u_slice_5 (267.792, 375.327)
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=340.29
+
+So ``levels`` passes, the power is 340.29 mW, and the IR drop is that of run
+top-route-15, still open. ``runs/signoff.csv`` holds the renewed power
+figure. The whole run was not repeated, so no single run shows every
+check's verdict on this database.
 
 The project's own clock script on the final database (``make clock-top``):
 skew 141.7 ps, insertion 719.1 to 860.8 ps (mean 775.5), 141.7 ps with the
