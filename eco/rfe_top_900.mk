@@ -34,7 +34,7 @@ $(TOP_BUILD)/start.spef: $(TOP_BASE)/rfe_top.spef
 	cp $< $@
 
 # Round 1, timed with the slice revision's views
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/start.odb $(TOP_BUILD)/start.spef $(TOP_ROUND) $(TOP_ECO_SDC) \
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/start.odb $(TOP_BUILD)/start.spef $(TOP_ROUND) $(TOP_ECO_SDC) $(TOP_FLOW)/routing.tcl \
                           $(VIEWS)/rfe_slice_slow.lib $(VIEWS)/rfe_slice_fast.lib
 	$(TOP_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(TOP_ROUND) 2>&1 | tee $(TOP_BUILD)/logs/eco_round1.log
 

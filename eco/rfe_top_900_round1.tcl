@@ -4,6 +4,7 @@ set project $::env(PROJECT_ROOT)
 set build $::env(PNR_DIR)
 source $project/flow/top/tech.tcl
 source $project/flow/common/eco.tcl
+source $project/flow/top/routing.tcl
 puts "Slice views: $slice_views"
 
 # Read the copy of the base
@@ -16,7 +17,7 @@ set_dont_use $dont_use_cells
 # open over the slices
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M8 1.0
-set_top_routing_adjustments
+set_top_routing_regions
 
 # Free the larger scan flip-flops and their SLVT flavours
 # The pin registers drive long wires from SDFHx1, and a flop cannot be swapped to SLVT while
@@ -96,6 +97,7 @@ check_placement -verbose
 # [frozen] placement holds every start cell in place, and it is the only key that sees the
 # slices' places. A cell that grew over a neighbour or past its row gets its start master back
 # and is kept from the resizer, so that later passes repair around it.
+set ::misfits {}
 proc restore_misfits {start_insts} {
     set block [ord::get_db_block]
     set rows {}
@@ -151,6 +153,7 @@ proc restore_misfits {start_insts} {
         set name [$inst getName]
         $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $start_insts $name] 1]]
         $inst setDoNotTouch 1
+        lappend ::misfits $inst
     }
     puts "ECO: [dict size $misfits] resized cells put back to their start master"
     return [dict size $misfits]
@@ -163,11 +166,14 @@ set setup_margin 5
 repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 report_corners eco_round1_vt_swap
 
-# Size and buffer what is left, in place
-repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -setup_margin $setup_margin -repair_tns 100
+# Size what is left, in place
+# No buffering: on run top-route-21's final database, the first buffering move stopped the round
+# (RSZ-0074, a net whose global route reached one of its two pins), since the resizer builds its
+# buffer trees from the global routes once the incremental global route is open.
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $setup_margin -repair_tns 100
 set pass 1
 while {[restore_misfits $start_insts] && $pass < 3} {
-    repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $setup_margin -repair_tns 100
     incr pass
 }
 report_corners eco_round1_setup
@@ -175,10 +181,20 @@ report_corners eco_round1_setup
 # Repair functional hold, then shift hold on the functional result
 # The shift file redefines both clocks and holds scan_en high, which leaves only the chains and
 # the scan ports timed; its port exceptions stay in force for the rest of the session.
+# The cells put back to their start master are freed first, and put back again after: on run
+# top-route-21's final database, hold repair stopped at a hold buffer whose only load was such a
+# cell (RSZ-3009, insert_buffer with no loads, at u_release_merge.pin_data[163]/SI).
+proc free_misfits {} {
+    foreach inst [lsort -unique $::misfits] {
+        $inst setDoNotTouch 0
+    }
+}
+free_misfits
 repair_timing -hold -hold_margin 10
 restore_misfits $start_insts
 report_corners eco_round1_hold
 read_sdc $shift_sdc
+free_misfits
 repair_timing -hold -hold_margin 10
 restore_misfits $start_insts
 report_corners eco_round1_shift_hold

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] tech.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 read_db $::env(PNR_DIR)/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -25,7 +26,7 @@ set_global_routing_layer_adjustment M8 1.0
 # up the routing column's foot beside the keep-out, where M3, M5 and M7 give about 900 tracks.
 set_global_routing_layer_adjustment M2 0.5
 
-set_top_routing_adjustments
+set_top_routing_regions
 
 # Buffer scan_en. The functional constraints hold it at 0, and repair skips a net under case
 # analysis, so it left scan_en driving all 14,696 scan enables and clock gate test enables of the
@@ -170,6 +171,21 @@ puts "GROUTE repair: $new_insts new, $changed_insts moved or resized instances"
 
 # Route the repaired top globally again, whole, as the first time
 route_globally $::env(PNR_DIR)/5_1_congestion.rpt
+
+# Split the nets whose global routes turn inside a slice (routing.tcl) and route their parts
+set crossings [slice_crossing_nets 2.0]
+report_slice_crossings 5_1_groute $crossings
+if {[llength $crossings]} {
+    global_route -start_incremental -allow_congestion
+    set snapshot [eco_snapshot]
+    split_slice_crossings $crossings BUFx12f_ASAP7_75t_L
+    set locked [eco_lock_old $snapshot]
+    detailed_placement
+    eco_unlock $locked
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+    report_slice_crossings 5_1_groute_split [slice_crossing_nets 2.0]
+}
 estimate_parasitics -global_routing
 report_stage 5_1_groute
 report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1 -format full_clock_expanded

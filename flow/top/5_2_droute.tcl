@@ -29,6 +29,13 @@ set end_iter 64
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
     set end_iter $::env(DROUTE_END_ITER)
 }
+# DROUTE_BASE_END_ITER ends this route alone, for a top whose ECO stage routes every net again:
+# that stage reads only the wires' parasitics from it. In run top-route-21 the first pass took
+# 30 minutes, the second 33, and passes 3 to 11 another 21.
+if {[info exists ::env(DROUTE_BASE_END_ITER)] && $::env(DROUTE_BASE_END_ITER) ne ""} {
+    set end_iter $::env(DROUTE_BASE_END_ITER)
+}
+puts "Detailed routing ends after pass [expr {$end_iter + 1}] at the latest"
 
 # Global routing ran up to M8 with M8's capacity taken away (see 5_1_groute.tcl), and still left
 # guides on M8 at some ports on M7: detailed routing stopped on the first of them (DRT-0155, net

@@ -134,25 +134,28 @@ $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).sha | $(PNR_DIR)/$(2).odb
 endef
 # Settings of the routing stages given on make's command line, kept in a file of their own so that
 # a change of them redoes the stages: DROUTE_END_ITER=N ends each detailed route after pass N (0 is
-# the first), violations left in; TOP_ECO=skip passes the routed database through the ECO stage
-# unchanged, for a first layout
+# the first), violations left in; DROUTE_BASE_END_ITER=N ends the route before the ECO stage
+# alone, whose wires that stage reads for their parasitics and then routes again; TOP_ECO=skip
+# passes the routed database through the ECO stage unchanged, for a first layout
 DROUTE_END_ITER ?=
+DROUTE_BASE_END_ITER ?=
 TOP_ECO ?=
-export DROUTE_END_ITER TOP_ECO
+export DROUTE_END_ITER DROUTE_BASE_END_ITER TOP_ECO
 ROUTE_SETTINGS := $(STAMPS)/route_settings.txt
 $(ROUTE_SETTINGS): FORCE
 	@mkdir -p $(STAMPS)
-	@echo "DROUTE_END_ITER=$(DROUTE_END_ITER) TOP_ECO=$(TOP_ECO)" > $@.new
+	@echo "DROUTE_END_ITER=$(DROUTE_END_ITER) DROUTE_BASE_END_ITER=$(DROUTE_BASE_END_ITER) TOP_ECO=$(TOP_ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(STAMPS)/5_2_droute.sha $(STAMPS)/5_2_eco.sha: $(ROUTE_SETTINGS)
 
 EXTRA_4_1_cts := $(wildcard $(FLOW_DIR)/clock_tree.tcl)
 EXTRA_5_2_droute := $(ROUTE_SETTINGS)
 EXTRA_4_3_shift_hold := $(SDC_SHIFT)
-EXTRA_5_1_groute := $(REPO_DIR)/flow/common/eco.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_balance.tcl
+EXTRA_5_1_groute := $(REPO_DIR)/flow/common/eco.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_balance.tcl \
+                    $(FLOW_DIR)/routing.tcl
 EXTRA_5_2_eco := $(SDC_SHIFT) $(REPO_DIR)/flow/common/eco.tcl $(FLOW_DIR)/5_2_eco_extract.tcl \
                  $(FLOW_DIR)/5_2_eco_report.tcl $(ROUTE_SETTINGS) \
-                 $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_balance.tcl
+                 $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/routing.tcl
 $(eval $(call route_stage,4_1_cts,3_3_chains))
 $(eval $(call route_stage,4_2_repair,4_1_cts))
 $(eval $(call route_stage,4_3_shift_hold,4_2_repair))
