@@ -150,7 +150,11 @@ differs from the slice's in where cells may go. The top's sign-off configuration
 places, and that key holds every cell of the base where it stands. The round
 therefore keeps a resize only where the new outline fits in its row beside
 its neighbours. A resize that does not fit is put back, the cell is kept from
-the resizer, and setup is repaired again around it, up to three passes. Every
+the resizer, and setup is repaired again around it, up to three passes. Hold
+repair frees those cells first and puts back any that it resizes. Setup is
+repaired by Vt swaps and sizing alone: once the incremental global route is
+open, the resizer builds its buffer trees from the global routes, and on a
+final database a buffering move stopped the round (``RSZ-0074``). Every
 cell of the base is locked while the new buffers are legalized, and the round
 stops before routing if one of them moved or was removed. The 3% counts
 against the 78,663 logic cells of run top-route-15's final netlist. Set the
@@ -171,5 +175,9 @@ Sign-off of the revision::
 
     signoff run signoff/rfe_top_900.toml -j 3 --out build/signoff/rfe_top_900
 
-The top's round has not run yet, because the base top has no final database
-that closes at 870 MHz. Only its Tcl syntax has been checked.
+The round has run only on run top-route-21's final database, which does not
+close at 870 MHz (``runs/top_eco_900_r1.rst``): from -274.1 ps at 1,111 ps,
+SLVT swaps took setup to -184.2 ps and the sizing passes, after the
+put-backs, to -213.8 ps; it then stopped on its change count (3.36% against
+3%) before routing. Its routing, fill, closing reports and sign-off have not
+run.

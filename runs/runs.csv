@@ -162,3 +162,8 @@ top-route-21,rfe_top,detailed routing from its second global route: 11 passes (D
 top-route-21,rfe_top,ECO stage: clock branches balanced (267 pads); 543 slew buffers; setup on estimates; 215 hold buffers; the whole top routed again from its global routes (11 passes in 1 h 14 min),-24.09,-96722.30,10.01,,73,,,42776e8
 top-route-21,rfe_top,sign-off after the ECO stage (SIGNOFF OPEN with 22 passed: routing ir drc lvs slack clocks electrical open),-236.08,-20750.00,-5.39,739,73,14039.7,47471,42776e8
 top-route-22,rfe_top,first global route with the grid of 3328396 plus M7 every 5.4 um over the slices (stopped in its second global route),-340.96,-143554.81,-43.17,1065,,,,3328396
+top-route-23,rfe_top,first global route's parasitics read back from SPEF (channels closed beside each row only; slice edge strips closed),-263.64,-135412.83,-37.19,118,,,,4f8e80f
+top-route-23,rfe_top,clock branches balanced on the global routes (448 pads),-224.48,-77839.37,-14.33,,,,,4f8e80f
+top-route-23,rfe_top,repair on the global routes (3363 new and 854 moved or resized instances),20.05,0.00,15.00,,,,,4f8e80f
+top-route-23,rfe_top,second global route of the repaired top with 3 slice-crossing nets split (3 left),-294.86,-48299.57,2.92,136,,,,4f8e80f
+top_eco_900_r1,rfe_top,900 MHz round 1 on top-route-21's final database: SLVT swaps then sizing (stopped at its 3% change count: 3.36%; not routed),-213.80,-10754.10,10.00,,,,81765,4f8e80f
