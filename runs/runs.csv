@@ -167,3 +167,6 @@ top-route-23,rfe_top,clock branches balanced on the global routes (448 pads),-22
 top-route-23,rfe_top,repair on the global routes (3363 new and 854 moved or resized instances),20.05,0.00,15.00,,,,,4f8e80f
 top-route-23,rfe_top,second global route of the repaired top with 3 slice-crossing nets split (3 left),-294.86,-48299.57,2.92,136,,,,4f8e80f
 top_eco_900_r1,rfe_top,900 MHz round 1 on top-route-21's final database: SLVT swaps then sizing (stopped at its 3% change count: 3.36%; not routed),-213.80,-10754.10,10.00,,,,81765,4f8e80f
+top-route-23,rfe_top,detailed routing before the ECO stage ended after its first pass (DROUTE_BASE_END_ITER=0; 35.5 min),,,,,30665,,,4f8e80f
+top-route-23,rfe_top,ECO stage: clock branches balanced (321 pads); 513 slew buffers; setup on estimates (-16.3 ps); 434 hold buffers; 1 net split; the whole top routed again (11 passes); closing figures from the functional mode's own session,-209.16,-22340.72,-5.71,,49,,,4f8e80f
+top-route-23,rfe_top,sign-off after the ECO stage (SIGNOFF FAIL with 22 passed: ir and clocks failed only on stale pending rows; routing drc lvs slack electrical open),-209.16,-22340.00,-3.34,136,49,14008.0,47471,4f8e80f

@@ -32,16 +32,16 @@ rfe_top,bench_held_port_release_per_cycle,0.468
 rfe_top,bench_one_slice_descriptors_per_cycle,0.3327
 rfe_top,bench_window_end_ns,8983.2
 rfe_top,bench_window_start_ns,6223.2
-rfe_top,cell_area_um2,14039.7
+rfe_top,cell_area_um2,14008
 rfe_top,core_area_um2,450080
 rfe_top,die_area_um2,450532
 rfe_top,excepted_endpoints,5216
 rfe_top,exceptions,23
-rfe_top,hold_slack_ns,-0.005394
+rfe_top,hold_slack_ns,-0.003339
 rfe_top,max_delays_ns,6.149
 rfe_top,period_ns,1.149
-rfe_top,power_mw,340.801
-rfe_top,setup_slack_ns,-0.236077
+rfe_top,power_mw,340.852
+rfe_top,setup_slack_ns,-0.209159
 rfe_top,synth_cells,47471
 rfe_top,timed_endpoints,67077
-rfe_top,wire_length_um,3.17777e+06
+rfe_top,wire_length_um,3.14961e+06

@@ -14,8 +14,8 @@ The specification is `doc/specification.rst`, the interface
 
 <img src="doc/images/rfe_top_routed.png" alt="rfe_top routed: two rows of four slices, the strips around them, the routing column east of slice 3, the keep-out at the south-east corner" width="420">
 
-*The top after its ECO stage in run `top-route-21` (commit 42776e8; the
-whole top routed again, 73 violations left): two rows of four slices, the north row mirrored, the
+*The top after its ECO stage in run `top-route-23` (commit 4f8e80f; the
+whole top routed again, 49 violations left): two rows of four slices, the north row mirrored, the
 strips around them, the routing column and east strip, the keep-out at the
 south-east corner, and the `clk` pin at the middle of the west edge. Made by
 `scripts/layout_picture.tcl`.*
@@ -34,29 +34,26 @@ south-east corner, and the `clk` pin at the middle of the west edge. Made by
 - `rfe_top`: the register block's APB crossing changed after the RTL freeze
   (commit ee35aa3: an acknowledge answers only the request that raised it,
   and the core takes no request while the APB side is in reset; two new
-  bench tests). Run top-route-21 (`runs/top-route-21.rst`) laid out that RTL
-  with the core reset synchronizer between its replicas (commit cb2a367):
-  detailed routing left 65 violations after pass 10, and the ECO stage
-  (commit 42776e8) balanced the clock branches, repaired slew, setup and
-  hold on the extracted wires and routed the whole top again from its
-  global routes (73 violations, 40 on one net that its global route turns
-  east inside `u_slice_3`). `signoff run signoff/rfe_top.toml -j 8 --record`
-  on that database: **SIGNOFF OPEN, 22 passed**, every failure on the
-  pending list. Open: setup -236.1 ps at the slow corner on 496 endpoints
-  (release and dispatch lanes, slice 7's credit return; -475.3 ps in run
-  top-route-20) and -24.3 ps at the typical corner; hold -5.4 ps on 4
-  endpoints (a scan link); slew 0.825 ns on 519 pins; clock-pin slew 90.8 ps
-  on 12 pins; IR 2.81% and 2.66%; routing (17 shorts), DRC (one V6 marker)
-  and LVS (one short). Scan simulation, `make clock-top` (skew 110.0 ps) and
-  `make flat-timing` (equal to sign-off's) ran on it.
-- The power grid script now puts the M8 and M9 straps every 5.4 um (commit
-  3328396, `runs/top-route-22.rst`), after a probe of OpenROAD's drop analysis
-  read 11.9 mV against 18.0 mV for the old grid on the slices' power. A
-  denser M7 over the slices was tried and dropped: it raised the first
-  global route's overflow from 693 to 1,065 tracks. The new grid is not yet
-  laid out with the rest of the flow or signed off.
+  bench tests). Run top-route-23 (`runs/top-route-23.rst`) laid out that RTL
+  with the power grid of commit 3328396 (M8 and M9 straps every 5.4 um) and
+  global routing that keeps the channel between the slice rows open, closes
+  the slices' free edge strips beside the channels, and splits the nets
+  whose global routes turn inside a slice (commit 4f8e80f; overflow 136
+  tracks after the second global route, 739 in run top-route-21). The ECO
+  stage balanced the clock branches, repaired slew, setup and hold on the
+  extracted wires and routed the whole top again (49 violations, none
+  clustered; 73 in run top-route-21). `signoff run signoff/rfe_top.toml -j 8
+  --record` on that database: **SIGNOFF FAIL, 22 passed**: `ir` and `clocks` failed only on their pending rows, which nothing failed under any more and which are now taken out (`signoff run --only ir` then passed). IR drop now passes (1.84% VDD,
+  1.79% VSS against 2%; 2.81% and 2.66% on the old grid). Open: setup
+  -209.2 ps at the slow corner on 439 endpoints (a west-strip lane of the
+  distributor, slice 0's dispatch lane; -236.1 ps in run top-route-21), the
+  typical corner now passing; hold -3.3 ps on 1 endpoint (scan links);
+  slew 0.531 ns on 522 pins; routing (19 shorts), DRC
+  (2 M5 spacing markers) and LVS (4 shorts). Clock-pin slew now passes (53.3 ps
+  against 60). Scan simulation, `make clock-top` (skew
+  118.9 ps) and `make flat-timing` (equal to sign-off's) ran on it.
 
-**900 MHz revision: the slice is signed off; the top not started.** The
+**900 MHz revision: the slice is signed off; the top has no revision yet.** The
 slice's round 1 (`make slice-eco-900`) repaired setup at 1.111 ns and routed
 the whole slice again (0 violations), ending at -2.7 ps on its extraction;
 round 2 swapped 13 cells from LVT to SLVT in place, with no wire touched, to
@@ -67,26 +64,29 @@ round 2 swapped 13 cells from LVT to SLVT in place, with no wire touched, to
 at commit 61f333d, and its figures stand in `runs/signoff.csv`. The top's
 round (`eco/rfe_top_900_round1.tcl`, `make top-eco-900`, repairing under the
 functional constraints alone and reporting each mode in a session of its
-own), its sign-off configuration (`signoff/rfe_top_900.toml`) and `make
-handoff` are written and have not run, since the base top has no closed
-database.
+own) has run once, on run top-route-21's final database, which does not
+close at 870 MHz (`runs/top_eco_900_r1.rst`, commit 4f8e80f): SLVT swaps
+and sizing took setup at 1.111 ns from -274.1 to -213.8 ps, and the round
+then stopped on its change count (3.36% of the cells against 3%) before
+routing. Its sign-off configuration (`signoff/rfe_top_900.toml`) and `make
+handoff` are written and have not run.
 
 | Target | Specification | Base, measured | Run, commit | 900 MHz |
 |---|---|---|---|---|
-| Throughput | 2 descriptors per cycle (at least 1.995) | 2.0000 | `rfe_top_tb +test=workload` in top-route-21's sign-off (RTL of ee35aa3) | not started |
-| Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency`, same run | not started |
+| Throughput | 2 descriptors per cycle (at least 1.995) | 2.0000 | `rfe_top_tb +test=workload` in top-route-23's sign-off (RTL of ee35aa3) | no top revision |
+| Unfragmented latency | at most 15 cycles | 15 | `rfe_top_tb +test=latency`, same run | no top revision |
 | Slice timing, sign-off | setup and hold, every corner, both modes | setup +6.86 ps, hold +3.72 ps | slice_route_r12, ec01377 | setup +3.3 ps, hold +4.4 ps at 1.111 ns; SIGNOFF PASS (slice_eco_900_r2, 61f333d) |
 | Slice clock tree | sign-off limits | passes; skew 66.5 ps, insertion 291.1 to 357.6 ps | slice_route_r12, ec01377 | |
 | Slice IR drop | at most 1% | passes | slice_route_r12, ec01377 | 0.41% VDD, 0.60% VSS (slice_eco_900_r2, 61f333d) |
 | Slice outline | 145.152 x 203.040 um at 53% of the frozen netlist | 29,471.7 um2 (goal passes); 58.7% after the tree, repairs and ECO (information) | slice_route_r12, ec01377 | frozen |
-| Top timing, sign-off | setup and hold, every corner, both modes | setup -236.1 ps at the slow corner (496 endpoints), -24.3 ps at the typical one; hold -5.4 ps (4 endpoints) | top-route-21 after its ECO stage, 42776e8 | not started |
-| Top clock tree | slew 60 ps at typical, port registers within 5% of the period | slew 90.8 ps on 12 pins; port skew passes; insertion 765 to 875 ps, skew 110.0 ps (own script) | top-route-21, 42776e8 | |
-| Top IR drop | at most 2% | 2.81% VDD, 2.66% VSS (at the slices' own pins); new grid not yet laid out | top-route-21, 42776e8 (the same in top-route-15 and 20) | |
-| Top routing, DRC, LVS | clean | 73 router violations, 17 shorts, 1 V6.S.1-2-3 marker, 1 LVS short | top-route-21, 42776e8 | |
-| Top detailed routing | no violation | 73 violations after the ECO stage's 11 passes, 40 on one net inside slice 3 (65 after the first route) | top-route-21, 42776e8 | |
-| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 739 tracks; setup -217.6 ps (TNS -25,519 ps) after repair on the first global route (-278.2 ps there) against -2.7 ps after the tree, with the reset synchronizer between its replicas | top-route-21, cb2a367 | |
+| Top timing, sign-off | setup and hold, every corner, both modes | setup -209.2 ps at the slow corner (439 endpoints), the typical one passing; hold -3.3 ps (1 endpoint) | top-route-23 after its ECO stage, 4f8e80f | round 1 on top-route-21: -213.8 ps at 1.111 ns before routing, stopped at its change count (4f8e80f) |
+| Top clock tree | slew 60 ps at typical, port registers within 5% of the period | passes: slew 53.3 ps, port skew passes; insertion 776 to 895 ps, skew 118.9 ps (own script) | top-route-23, 4f8e80f | |
+| Top IR drop | at most 2% | passes: 1.84% VDD, 1.79% VSS (2.81% and 2.66% on the old grid, top-route-21) | top-route-23, 4f8e80f | |
+| Top routing, DRC, LVS | clean | 49 router violations, 19 shorts, 2 M5.S.1 markers, 4 LVS shorts | top-route-23, 4f8e80f | |
+| Top detailed routing | no violation | 49 violations after the ECO stage's 11 passes, 40 of them touching VDD or VSS, none clustered (73 in top-route-21, 40 on one net inside slice 3) | top-route-23, 4f8e80f | |
+| Top global routing | no overflow; setup within about 30 ps of the repaired tree | 136 tracks (739 in top-route-21); setup -294.9 ps (TNS -48,300 ps) after repair on the first global route (-269.9 ps there) against -2.7 ps after the tree | top-route-23, 4f8e80f | |
 | SLVT share | at most 25% a level | slice 12.1%, top 14.1% synthesized | slice_route_r12, top-synth-7 | slice 12.4% (slice_eco_900_r2, c8b9174) |
-| Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels (the top on the RTL of ee35aa3: 28 of 30 and 16 of 20 mutants, gate level 24 of 24) | slice sign-off (52bdec9); top-route-21's sign-off | slice passes (slice_eco_900_r2, 61f333d) |
+| Coverage, mutants, gate level | 90%; 26 of 30 and 14 of 20; every bench | pass at both levels (the top on the RTL of ee35aa3: 28 of 30 and 16 of 20 mutants, gate level 24 of 24) | slice sign-off (52bdec9); top-route-23's sign-off | slice passes (slice_eco_900_r2, 61f333d) |
 
 Figures come from the run and commit in the row; `runs/runs.csv` lists
 every run, and the runs that decided something have a record in `runs/`.
@@ -99,11 +99,11 @@ scan chains of both levels, simulated; the slice, signed off in both
 revisions.
 
 **Open** (each with a row in `signoff/pending`): the top's setup and hold,
-electrical limits, clock-pin slew, IR drop, routing, DRC and LVS (last
-signed off on run top-route-21 after its ECO stage, SIGNOFF OPEN); the new
-power grid, not yet laid out; the global route that turns nets east inside
-`u_slice_3`; the 900 MHz revision (the slice signed off; the top not
-started) and its hand-off (written, not run); release 1.0.
+electrical limits, routing, DRC and LVS (last signed off on run top-route-23
+after its ECO stage at commit 4f8e80f; the top's IR drop and clock-pin slew
+passed there); the 900 MHz revision (the slice signed off; the top's round
+run once, on an unclosed base, and stopped before routing) and its hand-off
+(written, not run); release 1.0.
 
 ## Commands
 
@@ -119,7 +119,7 @@ started) and its hand-off (written, not run); release 1.0.
 | `make synth-window128` | The slice synthesized with a 128-bit window, for its cell count |
 | `make slice-eco-900`, `make top-eco-900` | The 900 MHz ECO rounds of each level on its base's final database (`eco/`; the slice's two rounds, the top's one) |
 | `make handoff` | Both revisions' GDS, netlists, SPEF, SDC by mode and the slice's LEF and Liberty, with a manifest, in `build/handoff/` |
-| `make -C flow/top final DROUTE_END_ITER=N TOP_ECO=skip` | The top with detailed routing ended after pass N and the ECO stage skipped |
+| `make -C flow/top final DROUTE_END_ITER=N DROUTE_BASE_END_ITER=M TOP_ECO=skip` | The top with each detailed route ended after pass N, the route before the ECO stage after pass M, and the ECO stage skipped (each setting optional) |
 
 The project needs the installed `signoff` command (the sign-off checks),
 OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
