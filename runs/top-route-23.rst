@@ -1,5 +1,5 @@
 Top route 23: the power grid of commit 3328396, and global routing that keeps the channel between the rows open
-==============================================================================================================
+===============================================================================================================
 
 This run lays out the top with the power grid of commit 3328396 (M8 and M9
 straps every 5.4 um, 1.6 um wide; ``runs/top-route-22.rst``) and two changes

@@ -1,5 +1,5 @@
 Top 900 MHz round 1: first runs, on run top-route-21's final database
-====================================================================
+=====================================================================
 
 The top's 900 MHz round (``eco/rfe_top_900_round1.tcl``) had never run. It
 ran here for the first time, on a copy of run top-route-21's final database
